@@ -1,0 +1,189 @@
+Design review
+=============
+
+The plan was reviewed by reading it against the requirements, and nothing was
+run. Where a test named below exists, this table does not record its
+result.
+
+.. list-table::
+   :class: rules
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR1
+     - The slot read sat two slots after the write but was booked at two
+       cycles, the second half-crossing of the output was not counted, and
+       one read edge for all lanes made the earliest board wait out the whole
+       skew. The worst lane took 75 + 26 x 8.33 + 12.5 = 304 ns.
+     - high
+     - Each side reads one cycle after its latest lane, with one cycle of
+       lane skew assumed. Each primitive has its own 16 pins over both
+       halves. Five compare levels are booked. Worst case 292.6 ns
+       ("Derivations", section Latency).
+     - not covered yet, planned tests/top latency sweep
+   * - DR2
+     - Three slices of 43 keys cover 129 keys and cannot overlap, so a
+       straight track at half-strip 42 or 43 fired in slices 0 and 1 and a
+       real second muon was dropped.
+     - high
+     - Ghost cancel lags the array by the reach, so edge keys are judged a
+       cycle later with both neighbours. No latency is added because the
+       last slice ends at the chamber edge. Refined by R6.
+     - tests/unit/candidate_select ghost and edges (keys 39 to 44, 82 to 88,
+       0 and 127), not yet at the top level
+   * - DR3
+     - A straight track ranks the same at three neighbouring keys, so a
+       plain local-maximum test kept all three or none, and the template
+       kept at a key was undefined.
+     - medium
+     - Total order of count, weight sum and template number. A key falls to
+       an equal or higher left neighbour or a higher right neighbour, in the
+       model and the RTL alike.
+     - tests/unit/pattern_array directed (template ties) and
+       tests/unit/candidate_select ghost (equal neighbours)
+   * - DR4
+     - A dead time starting at a key's first win froze a partial layer count
+       or let a neighbouring key fire the same track a crossing later.
+     - medium
+     - Dead keys keep their ranks in the ghost comparison and only their
+       output is masked. Firing at the first crossing over threshold stays,
+       because waiting costs a crossing the budget lacks. The model reports
+       the partial-count rate.
+     - tests/unit/candidate_select dead_zone and late_layers. The model's
+       partial-count study is not covered yet.
+   * - DR5
+     - A full 128-tap sweep with a clk120-to-sclk handshake per step and 4
+       words per tap took about 1,170 crossings, and 48 bits per tap could
+       not see the eye edges.
+     - high
+     - Training in the sclk domain, a coarse sweep with edge refinement, and
+       the recorded tap tried first. Worst case 907 crossings
+       ("Derivations", section Retrain time).
+     - not covered yet, planned tests/unit/lane_rx retrain worst eye
+   * - DR6
+     - A word search before the sweep never ends on a lane sampled at its bit
+       edge. Framing passes half the time there, so 16 good words in a row
+       take about 131,000 crossings.
+     - medium
+     - All 12 offsets are checked at every tap and the offset found at the
+       centre tap is taken.
+     - not covered yet, planned tests/unit/lane_rx edge at start tap
+   * - DR7
+     - The GEM link was checked once per orbit on one slot. A one-crossing
+       slip went unflagged for up to 3,563 crossings, and a stuck pad bit
+       turned the empty code into a fixed fake hit.
+     - high
+     - Every empty slot carries the crossing number and a check. Both GEM
+       layers are masked on a mismatch, a silence, PLL unlock or a bad clock
+       frequency. Silence is counted per slot position.
+     - not covered yet (unit not built), planned tests/gem slip, stuck pin
+       and clock loss
+   * - DR8
+     - An Ethernet reset alone moved the event read pointer to 0 while the
+       write pointer stayed, resending stale events or losing them
+       uncounted, and a half-synchronized register request ran after its
+       side was reset.
+     - medium
+     - Every dual-clock crossing resets as one unit with a handshake. The
+       read pointer is reloaded and skipped events are counted. Requests are
+       taken only on a fresh edge while the requester is out of reset.
+     - not covered yet, planned tests/top ethernet reset mid-readout,
+       mid-request and in the first cycle after
+   * - DR9
+     - A cyclic Gray code needs an even length, so a pointer counting 73
+       events changes four bits at the wrap from 72 to 0 and can be read as
+       64.
+     - medium
+     - Free-running Gray pointers with the occupancy capped at 73. Widened
+       to 9 bits by R5.
+     - not covered yet, planned tests/unit/event_buffer pointer wraps with
+       drifting clocks
+   * - DR10
+     - A best-of-16 tree on an 11-bit rank is about 356 LUTs per key, not
+       300, and the seventeenth template adds about 2,700 LUTs, close to 80%
+       for the later release.
+     - medium
+     - The array's cost is derived with the seventeenth template
+       ("Derivations", section Resources). Above 80% more sharing, never
+       less function.
+     - not covered yet, planned out-of-context synthesis of the full array
+       and the full place and route
+   * - C1
+     - A 125 MHz clock derived from the 40.079 MHz crossing clock runs at
+       125.247 MHz, 1,975 ppm fast against the 100 ppm of IEEE 802.3.
+     - high
+     - The transmit side runs from the PHY reference, and the PHY is used in
+       RGMII-ID mode.
+     - not covered yet, planned tests/top rgmii with drifting clocks
+   * - P1
+     - The bottom edge has 37 user pins (banks 4 and 8) while the GEM and
+       output buses need 90, and the configuration flash must use the
+       dedicated pins of bank 8.
+     - high
+     - Both buses sit in the lower halves of the sides (banks 6 and 3), and
+       the flash in bank 8 ("Pin and bank plan").
+     - runs/io_ring, placed, routed and packed
+   * - R1
+     - At a lane phase where the 25 budgeted cycles end one cycle after a
+       clk40 edge, a primitive that waits for the next clk40 edge leaves two
+       cycles later, 283.3 + 16.7 = 300.0 ns before any pad delay.
+     - high
+     - The output ODDRX1F cells run on clk120, each half as three
+       half-cycles, starting a fixed number of cycles after the slot read.
+     - not covered yet, planned tests/top latency sweep and
+       tests/unit/primitive_out half timing
+   * - R2
+     - Threshold 4. Keys 50 and 51 tie with four layers in crossing n and
+       key 50 fires. Two late layers in n+1 give key 51 six layers and key 50
+       five, so key 51 cancels key 50 and fires, and the track is sent twice.
+     - medium
+     - A sent key makes every key within its ghost reach dead for the dead
+       time. Their ranks stay in the ghost comparison and only their output
+       is masked.
+     - tests/unit/candidate_select late_layers (keys 50 and 51)
+   * - R3
+     - After a reset the CLKDIVF can come up in its other phase, or after a
+       drift a full sweep can centre on the next bit's eye. The write then
+       moves one sclk cycle onto the read, which gets a stale or changing
+       slot. Reading two slots after the write instead costs at least 308
+       ns.
+     - high
+     - The CLKDIVF is restarted until sclk has its phase, a retrain keeps
+       the recorded eye with drift room, and the two-slot rule is gone. Each
+       slot carries a fresh bit, because a stale word has the expected 2-bit
+       crossing number.
+     - not covered yet, planned tests/top sclk phase restart and tests/top
+       retrain latency
+   * - R4
+     - A lane carries all six layers of a distrip. A track sends 1, 1, 1
+       from crossing n, word n+1 is bad and the lane is masked, and the
+       decoder sees 1, 0, 0 in every layer, a false six-layer track. A lane
+       returning at word n+1 gives 1, 1, 0.
+     - high
+     - A stream whose word is not used enters the guard state and takes no
+       start bit until two zeros in a row.
+     - not covered yet, planned tests/unit/triad_image mask mid-triad
+   * - R5
+     - After 100 events the next write row is 188. An Ethernet reset reloads
+       the 7-bit read pointer with 100 but restarts its row address at 0.
+       Event counts 100 and 228 share a pointer but start at rows 188 and 60,
+       so every later frame carries the wrong rows.
+     - high
+     - 9-bit Gray pointers capped at 73, and the read row reloaded as 7 x
+       pointer mod 512.
+     - not covered yet, planned tests/top ethernet reset after 100 events
+   * - R6
+     - With reach 2, a straight track ranks equal at keys 39, 40 and 41. Key
+       39 survives and key 40 falls in the first cycle, but in the second
+       cycle only keys 41 and 42 are held, so key 41 never meets keys 39 and
+       40 and survives too. The same happens at keys 85 and 86.
+     - high
+     - The ranks of the 2r rightmost keys of the previous slice are held and
+       only the r rightmost of them are judged.
+     - tests/unit/candidate_select ghost (equal at 39, 40 and 41, and at 82,
+       83 and 84)

@@ -1,0 +1,344 @@
+Interface
+=========
+
+This note gives what can be seen at the pins and through the host link: the
+ports, the registers and tables, the UDP register protocol and the readout
+frame. The internal register bus, the primitive, the lane word, the GEM
+cluster and the readout row are defined in "Data formats and trigger
+algorithm". A unit marked "not built" has no RTL yet. Its output pins stay at
+the idle level given below, and its registers and table window answer with a
+bus error.
+
+Ports
+-----
+
+The pins, banks and termination are fixed in "Pin and bank plan". Only the
+positive leg of each LVDS pair is a port.
+
+====================================  ====  ========  =====  ================  ====================================
+Port                                  Bank  Standard  Dir    Clock             Function, and idle level while its
+                                                                               unit is not built
+====================================  ====  ========  =====  ================  ====================================
+``ttc_clk_p``                         7     LVDS      in     40.079 MHz        machine clock into the upper-left
+                                                                               PLL
+``ttc_l1a_p``                         7     LVDS      in     clk120            L1A, one level per crossing, sampled
+                                                                               at the TTC sample phase
+``ttc_bc0_p``                         7     LVDS      in     clk120            BC0, sampled at the TTC sample phase
+``ttc_resync_p``                      7     LVDS      in     clk120            resync, sampled at the TTC sample
+                                                                               phase
+``lane_p[31:0]``                      7, 2  LVDS      in     sclk of its side  lane words at 480 Mb/s, lanes 0 to
+                                                                               15 in bank 7
+``gem_clk``                           6     LVCMOS25  in     40.079 MHz        GEM forwarded clock into the lower-
+                                                                               left PLL
+``gem_data[55:0]``                    6     LVCMOS25  in     gem_clk40, DDR    GEM cluster slots
+``prim0_data[15:0]``                  3     LVCMOS25  out    clk120, DDR       first primitive, low while rst120 is
+                                                                               asserted
+``prim1_data[15:0]``                  3     LVCMOS25  out    clk120, DDR       second primitive, low while rst120
+                                                                               is asserted
+``prim_clk``                          3     LVCMOS25  out    clk120, DDR       forwarded 40 MHz clock of the
+                                                                               primitives, low while rst120 is
+                                                                               asserted
+``phy_clk125``                        0     LVCMOS25  in     125 MHz           PHY reference, clock of the Ethernet
+                                                                               transmit side (tx125)
+``rgmii_rxc``                         0     LVCMOS25  in     125 MHz           PHY receive clock (rx125)
+``rgmii_rx_ctl``, ``rgmii_rxd[3:0]``  0     LVCMOS25  in     rx125, DDR        RGMII receive
+``rgmii_txc``                         0     LVCMOS25  out    tx125             RGMII transmit clock, runs while the
+                                                                               Ethernet unit is not built
+``rgmii_tx_ctl``, ``rgmii_txd[3:0]``  0     LVCMOS25  out    tx125, DDR        RGMII transmit, idle 0
+``phy_mdc``                           0     LVCMOS25  out    tx125             MDIO clock, idle 0
+``phy_mdio``                          0     LVCMOS25  inout  tx125             MDIO data, idle released (pull-up)
+``phy_reset_n``                       0     LVCMOS25  out    async             PHY reset, idle 0 (PHY held in
+                                                                               reset)
+``board_reset_n``                     4     LVCMOS33  in     async             power-on reset of every domain,
+                                                                               active low, pull-up
+``led[7:0]``                          4     LVCMOS33  out    async             0 crossing PLL locked, 1 upper-right
+                                                                               PLL locked, 2 GEM PLL locked, 3
+                                                                               lanes 0 to 15 locked, 4 lanes 16 to
+                                                                               31 locked, 5 crossing phase locked,
+                                                                               6 heartbeat (toggles every 4,096
+                                                                               orbits), 7 low
+``test_point[7:0]``                   4     LVCMOS33  out    async             bits 1:0 crossing phase, 2 orbit
+                                                                               start (``bx`` 0 in phase 0), 3 BC0,
+                                                                               4 L1A, 5 ``image_valid``, 6
+                                                                               ``prim_valid``, 7 ``lanes_valid``,
+                                                                               one clk120 cycle late
+``flash_cs_n``                        8     LVCMOS33  out    async             configuration flash select, idle 1
+``flash_mosi``                        8     LVCMOS33  out    async             flash data out, idle 0
+``flash_miso``                        8     LVCMOS33  in     async             flash data in, not used
+``flash_wp_n``, ``flash_hold_n``      8     LVCMOS33  out    async             flash write protect and hold, idle 1
+====================================  ====  ========  =====  ================  ====================================
+
+The primitive timing at the pins is given in "Data formats and trigger
+algorithm" (section Primitive). The PHY works in RGMII-ID mode, so data and
+clock are edge-aligned at the pins in both directions.
+
+Registers
+---------
+
+Registers are 32-bit words on the internal bus, in one window of 256 words
+for each unit. A write to a read-only register is ignored without an error,
+and a write-only register reads 0. Every address in 0x000 to 0xFFF not listed
+here, and every register of a unit that is not built, answers with a bus
+error. Counters are 32 bits wide and wrap. They are cleared by the reset of
+their domain, and the L1A and event counters also by resync. Where a range is
+given for a read-write field, a write outside it stores the nearest limit.
+
+==============  ======================  ======  ==================  =========  ====================================
+Word            Name                    Access  Reset               Status     Content
+==============  ======================  ======  ==================  =========  ====================================
+0x000           ID                      RO      0x544D4201          built      board and version
+0x010           Layer weights           RW      0x11111111          built      layer L in bits 4L+3 to 4L
+0x011           Threshold and stretch   RW      0x34                built      bits 3:0 layer threshold, bits 6:4
+                                                                               stretch
+0x012           Slot read               RW      0x0                 built      bits 1:0 left slot read phase, bits
+                                                                               3:2 right slot read phase, bits 5:4
+                                                                               lane crossing offset
+0x013           Lane mask               RW      0x0                 built      one bit per lane, 1 masks the lane
+0x014           Lane locked             RO                          built      one bit per lane
+0x015           Crossing offset         RW      0x0                 built      bits 11:0 ``bx_offset``, loaded into
+                                                                               ``bx`` on BC0
+0x016           TTC sample phase        RW      1                   built      bits 1:0, the clk120 edge at which
+                                                                               L1A, BC0 and resync are sampled. 0
+                                                                               and 1 are the edges that start
+                                                                               phases 0 and 1, and 2 (or 3) the
+                                                                               edge that starts phase 2 of the
+                                                                               crossing before.
+0x100           Lane lost               RO                          not built  one bit per lane, flagged lost and
+                                                                               not yet back in the image
+0x101           Lane training           RO                          not built  one bit per lane, a training or
+                                                                               retrain is running
+0x102           Training start          WO                          not built  one bit per lane, a 1 starts a full
+                                                                               training
+0x103, 0x104    Lane write phase        RO                          not built  clk120 phase of each lane's slot
+                                                                               write, lane 16w+l in bits 2l+1 to 2l
+                                                                               of word 0x103+w
+0x105           sclk status             RO                          not built  bits 1:0 left and right sclk in
+                                                                               their phase, CLKDIVF restarts since
+                                                                               power-on in bits 15:8 (left) and
+                                                                               23:16 (right)
+0x106           Side reset              WO                          not built  bit 0 resets the left side, bit 1
+                                                                               the right side
+0x120 to 0x13F  Lane bad words          RO      0                   not built  one counter per lane
+0x140 to 0x15F  Lane slot errors        RO      0                   not built  one counter per lane, reads of a
+                                                                               stale slot or a wrong crossing
+                                                                               number
+0x160 to 0x17F  Lane training status    RO                          not built  one word per lane, bits 6:0 recorded
+                                                                               tap, bits 11:8 word offset, bits
+                                                                               31:16 retrains since power-on
+0x200           GEM link status         RO                          not built  bit 0 link up, bit 1 check error in
+                                                                               the last crossing, bit 2 silence,
+                                                                               bit 3 GEM PLL unlocked, bit 4 GEM
+                                                                               clock outside its limits, bits 15:8
+                                                                               silence per slot position
+0x201           GEM delay               RW      0                   not built  bits 5:0, the clusters with GEM
+                                                                               crossing number (``bx`` - delay) mod
+                                                                               64 join the crossing ``bx``
+0x202           GEM wait                RO                          not built  bits 2:0, whole crossings between
+                                                                               the write and the read of the GEM
+                                                                               entry in use
+0x203           GEM silence limit       RW      256                 not built  bits 15:0, crossings, 16 to 65,535
+0x204           GEM check errors        RO      0                   not built  counter of empty slots that fail
+                                                                               their check
+0x205           GEM clock limits        RW      0x9D579BC7          not built  low limit in bits 15:0, high limit
+                                                                               in bits 31:16, in kHz (reset 39,879
+                                                                               and 40,279 kHz)
+0x206           GEM reset               WO                          not built  bit 0 resets the GEM domain
+0x300           L1A latency             RW      128                 not built  bits 8:0, crossings, 12 to 490
+0x301           Readout enable          RW      0                   not built  bit 0, events are built and sent
+                                                                               only while it is set
+0x302           L1A count               RO      0                   not built  L1As seen since resync, lost ones
+                                                                               included
+0x303           Events sent             RO      0                   not built  readout frames sent since resync
+0x304           Lost L1As               RO      0                   not built  L1As dropped since resync
+0x305           Event buffer occupancy  RO      0                   not built  events in the buffer, 0 to 73
+0x400           Clock status            RO                          not built  bit 0 crossing PLL locked, bit 1
+                                                                               upper-right PLL locked, bit 2 GEM
+                                                                               PLL locked, bit 3 crossing phase
+                                                                               locked, bit 4 ``bx_valid``
+0x410 to 0x415  Clock frequencies       RO                          not built  in kHz over 1 ms of ``phy_clk125``,
+                                                                               for clk40, clk120, sclk left, sclk
+                                                                               right, gem_clk40 and rx125
+0x500, 0x501    MAC address             RW      0x0002, 0x00544D42  not built  bytes 0 and 1 in bits 15:0 of 0x500,
+                                                                               bytes 2 to 5 in 0x501
+0x502           IP address              RW      0xC0A80164          not built  192.168.1.100 at reset
+0x503           Register port           RW      50001               not built  bits 15:0, UDP port of register
+                                                                               requests
+0x504           Readout IP              RW      0                   not built  destination of readout frames
+0x505, 0x506    Readout MAC             RW      0                   not built  laid out as 0x500 and 0x501
+0x507           Readout ports           RW      0xC353C352          not built  destination port in bits 15:0
+                                                                               (50002), source port in bits 31:16
+                                                                               (50003)
+0x508           Dropped requests        RO      0                   not built  requests dropped because the receive
+                                                                               memory was full
+0x509           MDIO access             RW      0                   not built  bit 31 start (reads 1 while busy),
+                                                                               bit 30 read, bits 29:25 PHY address,
+                                                                               bits 24:20 PHY register, bits 15:0
+                                                                               data
+0x50A           Ethernet reset          WO                          not built  bit 0 resets both Ethernet domains
+==============  ======================  ======  ==================  =========  ====================================
+
+Threshold and stretch are taken literally as "Data formats and trigger
+algorithm" states, so a threshold above 8 lets no key fire. A slot read phase
+of 3 and a ``bx_offset`` above 3563 have no specified behaviour, and the host
+must not write them.
+
+The expected crossing number of a lane slot is (``bx`` + lane crossing
+offset) mod 4. The host sets each side's slot read phase to one phase after
+the latest lane write phase of that side, as read from 0x103 and 0x104. When
+the latest lanes of the two sides fall in different crossings, both reads
+are set in the later crossing and the lane crossing offset is set for it.
+
+Tables
+------
+
+==================  =================  =========  ==============================================================
+Words               Table              Status     Layout
+==================  =================  =========  ==============================================================
+0x10000 to 0x13FFF  GEM map            not built  slot in bits 13:11, entry ``{partition, pad}`` in bits 10:0,
+                                                  data in bits 7:0 (bit 7 valid, bits 6:0 half-strip). Other
+                                                  data bits read 0 and are ignored on write.
+0x20000 to 0x2FFFF  Bend and position  built      template in bits 15:11, address in bits 10:0, data in bits
+                                                  17:0. Templates without a table (16 and above today) answer
+                                                  with a bus error. A write goes to both copies, and a read
+                                                  returns the copy of the first primitive.
+==================  =================  =========  ==============================================================
+
+Register protocol
+-----------------
+
+The host reads and writes registers and tables with UDP requests to the
+board's IP address and register port. Every field is big-endian and every
+word is 32 bits.
+
+========  =====  =================================================================
+Word      Bits   Request
+========  =====  =================================================================
+0         31:24  version, 0x01
+0         23:16  operation
+0         15:0   sequence number, returned in the reply
+1         31:0   first word address, set bits above bit 17 give a bus error
+2         15:0   word count n, 1 to 256 (1 for single operations), bits 31:16 zero
+3 to n+2  31:0   write data, write operations only
+========  =====  =================================================================
+
+=========  ================================================
+Operation  Meaning
+=========  ================================================
+0x01       read one word
+0x02       write one word
+0x03       block read of n words at incrementing addresses
+0x04       block write of n words at incrementing addresses
+=========  ================================================
+
+The reply repeats words 0 and 1 of the request. Word 2 holds the status in
+bits 31:24 and the number of words done in bits 15:0. A read reply then
+carries one data word for each word done.
+
+======  ========================================================================================================
+Status  Meaning
+======  ========================================================================================================
+0x00    every word done
+0x01    bus error at the word after the last one done (no such address, or the unit behind it is in reset). A
+        block stops there.
+0x02    core in reset, nothing done
+0x03    malformed request (version, operation, count or length), nothing done
+======  ========================================================================================================
+
+* The reply goes to the source MAC, IP and port of the request, from the
+  register port.
+* Requests are executed and answered one at a time, in the order in which
+  they arrive. Each gets exactly one reply, except a request dropped because
+  the receive memory is full (counted in 0x508) and a request in progress
+  when the Ethernet domains are reset.
+* A block is not atomic. Each word is a separate bus access, so the trigger
+  can use a table between two words of one block write.
+* Frames with a bad frame check, another destination, IPv4 options or
+  fragments are dropped without a reply. ARP requests for the board's IP
+  address are answered.
+
+Readout frame
+-------------
+
+Each event is sent as one UDP frame from the readout source port to the
+readout destination. The payload is a 16-byte header and seven 560-bit rows.
+
+====  =====  =======================================================================
+Word  Bits   Header
+====  =====  =======================================================================
+0     31:24  version, 0x01
+0     23:16  type, 0x80
+0     15:8   rows, 7
+1     31:0   event number, L1As since resync with lost ones included, the first is 0
+2     20:12  L1A latency used for the event
+2     11:0   ``bx`` of the crossing in which the L1A was sampled
+3     31:0   lost-L1A count since resync
+====  =====  =======================================================================
+
+Bits not listed are zero. The rows follow in crossing order, c-3 to c+3,
+where c is the L1A crossing less the L1A latency. Each row is 70 bytes, bits
+559:552 first, laid out as in section Readout row.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :class: rules
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Host write to a lookup or GEM map table while the pipeline reads it
+     - The pipeline reads each table in one fixed cycle per crossing and the
+       write is done in another cycle of the crossing. A pipeline read sees
+       every write done in an earlier cycle and none done later, so the
+       first crossing to use a new entry is the first whose read cycle
+       follows the write. Both lookup copies change in the same cycle.
+   * - Write to 0x010 or 0x011 in mid-crossing
+     - The settings are copied once per crossing, in the ``lanes_valid``
+       cycle. A write applies to every crossing whose ``lanes_valid`` cycle
+       comes after the write's ``bus_ready`` cycle, which is the next
+       ``image_valid`` unless the write lands in that crossing's
+       ``lanes_valid`` cycle. A crossing never mixes old and new values.
+       Hits already held keep the hold count loaded when they were decoded.
+   * - Write to 0x012 or 0x013 in mid-crossing
+     - It applies from the next ``lanes_valid``. A lane that becomes masked
+       enters the guard state, and a lane that is unmasked waits for two
+       zero bits in each stream. Words read at a wrong phase or offset are
+       slot errors and give no hits.
+   * - Write to 0x015
+     - It is used at the next BC0.
+   * - Register request while rst120 is asserted
+     - Reply with status 0x02. While the release of rst120 crosses to tx125
+       a request gets either 0x02 or normal service, never a part of both.
+       Every later request is served normally.
+   * - Request to a unit in reset while the core is running
+     - Reply with status 0x01 at that word.
+   * - Ethernet reset while a request is in progress
+     - No reply. A write that had reached the bus before the reset is done,
+       otherwise it is not, so the host must read back.
+   * - Two requests in flight
+     - Served and answered in arrival order.
+   * - A reply and a readout frame ready together
+     - The order is free. Frames are never interleaved.
+   * - Write to 0x500 to 0x507, or to 0x50A
+     - The reply to that request is sent first with the old settings, and
+       the change follows.
+   * - Write to 0x102 while a training runs
+     - The training starts again from the beginning.
+   * - Read of a counter while it counts
+     - The snapshot is taken before or after the count, the order is free.
+   * - L1A during a copy
+     - It is queued, up to four L1As. Each event holds the rows around its
+       own L1A.
+   * - L1A with the queue full or 73 events in the buffer
+     - Dropped and counted in 0x304. Its event number is used up, and the
+       next frame header carries the new lost count.
+   * - L1A while the event buffer is in reset, or before its reset
+       handshake ends
+     - Dropped and counted as above.
+   * - L1A while readout is disabled
+     - Counted in 0x302 only.
+   * - Resync and L1A in the same crossing
+     - The L1A is taken first, then the counters and the event number are
+       cleared.
