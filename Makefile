@@ -1,0 +1,62 @@
+# Build, test and implementation entry points. Run from the repository root.
+
+SHELL   := /bin/bash
+BUILD   := build
+SEEDS   := 1 2 3 4
+SEED    := 1
+YOSYS   ?= yosys
+NEXTPNR ?= nextpnr-ecp5
+DEVICE  := --85k --package CABGA756 --speed 8
+LPF     := constraints/malahide_tmb.lpf
+RTL     := $(shell sed -e 's/\#.*//' rtl/files.f 2>/dev/null)
+
+.PHONY: FORCE ci lint model-test test synth pack constraints planted full release clean
+
+# CONTINUOUS INTEGRATION
+ci:
+	tools/run_ci.sh
+
+lint:
+	tools/lint.sh
+
+model-test:
+	$(MAKE) -C model test
+
+test:
+	tests/run_tests.sh
+
+# SYNTHESIS AND PACKING
+# A stage reruns when the content of its inputs changes, not their dates,
+# because a fresh checkout gives every file a new date.
+SYNTH_INPUTS := flow/synth.tcl rtl/files.f $(RTL) $(wildcard rtl/generated/*)
+
+$(BUILD)/synth/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(SYNTH_INPUTS) | cmp -s - $@ || sha256sum $(SYNTH_INPUTS) > $@
+
+synth: $(BUILD)/synth/tmb_top.json
+
+$(BUILD)/synth/tmb_top.json: $(BUILD)/synth/inputs.sha256
+	$(YOSYS) -q -l $(BUILD)/synth/yosys.log -c flow/synth.tcl
+
+pack: $(BUILD)/synth/tmb_top.json
+	mkdir -p $(BUILD)/pack
+	$(NEXTPNR) $(DEVICE) --json $< --lpf $(LPF) --pack-only --report $(BUILD)/pack/report.json \
+	  -l $(BUILD)/pack/nextpnr.log -q
+	tools/check_log.py pack $(BUILD)/pack/nextpnr.log
+
+constraints: $(BUILD)/synth/tmb_top.json
+	tools/check_constraints.py --netlist $< --lpf $(LPF)
+
+planted:
+	tools/plant_bugs.py run
+
+# FULL-SIZE PLACE AND ROUTE, FOUR SEEDS SIDE BY SIDE
+full: $(BUILD)/synth/tmb_top.json
+	flow/pnr_seeds.sh $(SEEDS)
+
+release: full
+	tools/release_check.sh
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/pack $(BUILD)/pnr $(BUILD)/lint $(BUILD)/mutants

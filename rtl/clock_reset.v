@@ -1,0 +1,264 @@
+// Clock generation and the reset of every clock domain.
+`default_nettype none
+
+module clock_reset (
+    // CLOCK AND RESET PINS
+    input  wire ttc_clk,            // machine clock, 40 MHz
+    input  wire gem_clk,            // GEM forwarded clock, 40 MHz
+    input  wire phy_clk125,         // PHY reference, 125 MHz
+    input  wire rgmii_rxc,          // PHY receive clock, 125 MHz
+    input  wire board_reset_n,
+
+    // EDGE CLOCK CONTROL FROM THE LANE SIDE
+    input  wire eclk_stop_left,
+    input  wire eclk_stop_right,
+    input  wire sclk_divider_reset_left,
+    input  wire sclk_divider_reset_right,
+
+    // CLOCKS
+    output wire clk40,
+    output wire clk120,
+    output wire eclk_left,
+    output wire eclk_right,
+    output wire sclk_left,
+    output wire sclk_right,
+    output wire gem_clk40,
+    output wire tx125,
+    output wire rx125,
+
+    // RESETS, ACTIVE HIGH
+    output wire rst40,
+    output wire rst120,
+    output wire power_on_rst120,    // register file only
+    output wire sclk_left_rst,
+    output wire sclk_right_rst,
+    output wire gem_rst,
+    output wire tx125_rst,
+    output wire rx125_rst,
+
+    // PLL STATUS, UNSYNCHRONIZED
+    output wire pll_left_lock,
+    output wire pll_right_lock,
+    output wire pll_gem_lock
+);
+
+    wire eclk_left_raw;
+    wire eclk_right_raw;
+
+    assign tx125 = phy_clk125;
+    assign rx125 = rgmii_rxc;
+
+    // Outputs of the three PLLs that are not used are left open.
+    /* verilator lint_off PINCONNECTEMPTY */
+
+    // UPPER-LEFT PLL
+    // VCO 480 MHz. Every output uses CPHASE = DIV - 1, which is zero phase,
+    // so clk40, clk120 and the left edge clock share rising edges.
+    EHXPLLL #(
+        .CLKI_DIV      (1),
+        .CLKFB_DIV     (6),
+        .FEEDBK_PATH   ("CLKOP"),
+        .CLKOP_ENABLE  ("ENABLED"),
+        .CLKOP_DIV     (2),
+        .CLKOP_CPHASE  (1),
+        .CLKOP_FPHASE  (0),
+        .CLKOS_ENABLE  ("ENABLED"),
+        .CLKOS_DIV     (4),
+        .CLKOS_CPHASE  (3),
+        .CLKOS_FPHASE  (0),
+        .CLKOS2_ENABLE ("ENABLED"),
+        .CLKOS2_DIV    (12),
+        .CLKOS2_CPHASE (11),
+        .CLKOS2_FPHASE (0)
+    ) pll_left (
+        .CLKI         (ttc_clk),
+        .CLKFB        (eclk_left_raw),
+        .PHASESEL1    (1'b0),
+        .PHASESEL0    (1'b0),
+        .PHASEDIR     (1'b0),
+        .PHASESTEP    (1'b0),
+        .PHASELOADREG (1'b0),
+        .STDBY        (1'b0),
+        .PLLWAKESYNC  (1'b0),
+        .RST          (1'b0),
+        .ENCLKOP      (1'b0),
+        .ENCLKOS      (1'b0),
+        .ENCLKOS2     (1'b0),
+        .ENCLKOS3     (1'b0),
+        .CLKOP        (eclk_left_raw),
+        .CLKOS        (clk120),
+        .CLKOS2       (clk40),
+        .CLKOS3       (),
+        .LOCK         (pll_left_lock),
+        .INTLOCK      (),
+        .REFCLK       (),
+        .CLKINTFB     ()
+    );
+
+    // UPPER-RIGHT PLL
+    // Held in reset while the crossing PLL is unlocked, so that it always
+    // relocks to a stable clk40.
+    wire right_pll_reset = ~pll_left_lock;
+
+    EHXPLLL #(
+        .CLKI_DIV     (1),
+        .CLKFB_DIV    (6),
+        .FEEDBK_PATH  ("CLKOP"),
+        .CLKOP_ENABLE ("ENABLED"),
+        .CLKOP_DIV    (2),
+        .CLKOP_CPHASE (1),
+        .CLKOP_FPHASE (0)
+    ) pll_right (
+        .CLKI         (clk40),
+        .CLKFB        (eclk_right_raw),
+        .PHASESEL1    (1'b0),
+        .PHASESEL0    (1'b0),
+        .PHASEDIR     (1'b0),
+        .PHASESTEP    (1'b0),
+        .PHASELOADREG (1'b0),
+        .STDBY        (1'b0),
+        .PLLWAKESYNC  (1'b0),
+        .RST          (right_pll_reset),
+        .ENCLKOP      (1'b0),
+        .ENCLKOS      (1'b0),
+        .ENCLKOS2     (1'b0),
+        .ENCLKOS3     (1'b0),
+        .CLKOP        (eclk_right_raw),
+        .CLKOS        (),
+        .CLKOS2       (),
+        .CLKOS3       (),
+        .LOCK         (pll_right_lock),
+        .INTLOCK      (),
+        .REFCLK       (),
+        .CLKINTFB     ()
+    );
+
+    // LOWER-LEFT PLL
+    EHXPLLL #(
+        .CLKI_DIV     (1),
+        .CLKFB_DIV    (1),
+        .FEEDBK_PATH  ("CLKOP"),
+        .CLKOP_ENABLE ("ENABLED"),
+        .CLKOP_DIV    (12),
+        .CLKOP_CPHASE (11),
+        .CLKOP_FPHASE (0)
+    ) pll_gem (
+        .CLKI         (gem_clk),
+        .CLKFB        (gem_clk40),
+        .PHASESEL1    (1'b0),
+        .PHASESEL0    (1'b0),
+        .PHASEDIR     (1'b0),
+        .PHASESTEP    (1'b0),
+        .PHASELOADREG (1'b0),
+        .STDBY        (1'b0),
+        .PLLWAKESYNC  (1'b0),
+        .RST          (1'b0),
+        .ENCLKOP      (1'b0),
+        .ENCLKOS      (1'b0),
+        .ENCLKOS2     (1'b0),
+        .ENCLKOS3     (1'b0),
+        .CLKOP        (gem_clk40),
+        .CLKOS        (),
+        .CLKOS2       (),
+        .CLKOS3       (),
+        .LOCK         (pll_gem_lock),
+        .INTLOCK      (),
+        .REFCLK       (),
+        .CLKINTFB     ()
+    );
+
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    // EDGE CLOCKS AND DIVIDERS
+    ECLKSYNCB eclk_sync_left (
+        .ECLKI (eclk_left_raw),
+        .STOP  (eclk_stop_left),
+        .ECLKO (eclk_left)
+    );
+
+    ECLKSYNCB eclk_sync_right (
+        .ECLKI (eclk_right_raw),
+        .STOP  (eclk_stop_right),
+        .ECLKO (eclk_right)
+    );
+
+    CLKDIVF #(
+        .DIV ("2.0")
+    ) sclk_divider_left (
+        .CLKI    (eclk_left),
+        .RST     (sclk_divider_reset_left),
+        .ALIGNWD (1'b0),
+        .CDIVX   (sclk_left)
+    );
+
+    CLKDIVF #(
+        .DIV ("2.0")
+    ) sclk_divider_right (
+        .CLKI    (eclk_right),
+        .RST     (sclk_divider_reset_right),
+        .ALIGNWD (1'b0),
+        .CDIVX   (sclk_right)
+    );
+
+    // RESET SOURCES
+    // Loss of the crossing PLL resets every core domain. The GEM and
+    // Ethernet domains follow their own clocks only.
+    wire board_reset = ~board_reset_n;
+    wire core_reset  = board_reset | ~pll_left_lock;
+    wire right_reset = core_reset | ~pll_right_lock;
+    wire gem_reset   = board_reset | ~pll_gem_lock;
+
+    // RESET SYNCHRONIZERS
+    reset_sync reset_sync_40 (
+        .clk         (clk40),
+        .async_reset (core_reset),
+        .reset       (rst40)
+    );
+
+    reset_sync reset_sync_120 (
+        .clk         (clk120),
+        .async_reset (core_reset),
+        .reset       (rst120)
+    );
+
+    // The register file keeps the host settings through a loss of the
+    // crossing PLL, so its reset follows the board reset alone.
+    reset_sync reset_sync_power_on_120 (
+        .clk         (clk120),
+        .async_reset (board_reset),
+        .reset       (power_on_rst120)
+    );
+
+    reset_sync reset_sync_sclk_left (
+        .clk         (sclk_left),
+        .async_reset (core_reset),
+        .reset       (sclk_left_rst)
+    );
+
+    reset_sync reset_sync_sclk_right (
+        .clk         (sclk_right),
+        .async_reset (right_reset),
+        .reset       (sclk_right_rst)
+    );
+
+    reset_sync reset_sync_gem (
+        .clk         (gem_clk40),
+        .async_reset (gem_reset),
+        .reset       (gem_rst)
+    );
+
+    reset_sync reset_sync_tx125 (
+        .clk         (tx125),
+        .async_reset (board_reset),
+        .reset       (tx125_rst)
+    );
+
+    reset_sync reset_sync_rx125 (
+        .clk         (rx125),
+        .async_reset (board_reset),
+        .reset       (rx125_rst)
+    );
+
+endmodule
+
+`default_nettype wire

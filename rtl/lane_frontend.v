@@ -1,0 +1,543 @@
+// The 32 lane receivers, both slot buffers and the lane registers.
+`default_nettype none
+
+module lane_frontend (
+    // LANE PINS AND SIDE CLOCKS
+    input  wire         [31:0]  lane_p,
+    input  wire                 eclk_left,
+    input  wire                 eclk_right,
+    input  wire                 sclk_left,
+    input  wire                 sclk_right,
+    input  wire                 sclk_left_rst,
+    input  wire                 sclk_right_rst,
+    output wire                 eclk_stop_left,
+    output wire                 eclk_stop_right,
+    output wire                 sclk_divider_reset_left,
+    output wire                 sclk_divider_reset_right,
+
+    // CORE CLOCK AND CROSSING
+    input  wire                 clk120,
+    input  wire                 rst120,
+    input  wire         [1:0]   phase,
+    /* verilator lint_off UNUSEDSIGNAL */
+    // Only the crossing number modulo 4 selects a slot.
+    input  wire         [11:0]  bx,
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    // SETTINGS
+    input  wire         [1:0]   left_read_phase,
+    input  wire         [1:0]   right_read_phase,
+    input  wire         [1:0]   lane_crossing_offset,
+    input  wire         [31:0]  lane_mask,
+
+    // REGISTER BUS
+    input  wire                 bus_valid,
+    input  wire                 bus_write,
+    /* verilator lint_off UNUSEDSIGNAL */
+    // The window of the lane registers is decoded upstream.
+    input  wire         [17:0]  bus_addr,
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  wire         [31:0]  bus_wdata,
+    output reg                  bus_ready,
+    output reg          [31:0]  bus_rdata,
+    output reg                  bus_error,
+
+    // TO THE TRIAD DECODER
+    output reg                  lanes_valid,
+    output wire         [383:0] lane_words,
+    output wire         [31:0]  lane_used,
+
+    // STATUS
+    output wire         [31:0]  lane_locked,
+    output wire         [1:0]   sides_ready,     // bit 0 left, bit 1 right
+    output wire         [31:0]  sclk_restarts    // left in bits 15:0
+);
+
+    // SIDE CLOCK PHASE
+    wire left_hold_120;
+    wire right_hold_120;
+    wire left_ready;
+    wire right_ready;
+
+    lane_sclk_phase left_phase_lock (
+        .clk120        (clk120),
+        .rst120        (rst120),
+        .sclk          (sclk_left),
+        .sclk_rst      (sclk_left_rst),
+        .eclk_stop     (eclk_stop_left),
+        .divider_reset (sclk_divider_reset_left),
+        .side_hold     (left_hold_120),
+        .side_ready    (left_ready),
+        .restarts      (sclk_restarts[15:0])
+    );
+
+    lane_sclk_phase right_phase_lock (
+        .clk120        (clk120),
+        .rst120        (rst120),
+        .sclk          (sclk_right),
+        .sclk_rst      (sclk_right_rst),
+        .eclk_stop     (eclk_stop_right),
+        .divider_reset (sclk_divider_reset_right),
+        .side_hold     (right_hold_120),
+        .side_ready    (right_ready),
+        .restarts      (sclk_restarts[31:16])
+    );
+
+    assign sides_ready = {right_ready, left_ready};
+
+    // LANE RECEIVERS
+    wire [31:0]  word_strobe;
+    wire [383:0] word;
+    wire [63:0]  word_slot;
+    wire [31:0]  word_good;
+    wire [31:0]  word_bad;
+    wire [31:0]  locked;
+    wire [31:0]  lost;
+    wire [31:0]  training;
+    wire [31:0]  retrain_toggle;
+    wire [351:0] eye;
+    wire [31:0]  train_start;
+    wire [31:0]  train_retrain;
+    wire [31:0]  lane_reset;
+    wire         left_hold;
+    wire         right_hold;
+    wire [31:0]  search_request;
+    wire [63:0]  search_reason;
+    wire [383:0] search_mask;
+    wire [31:0]  search_order;
+    wire [1:0]   left_order_kind;
+    wire [1:0]   right_order_kind;
+    wire [6:0]   left_order_steps;
+    wire [6:0]   right_order_steps;
+    wire         left_order_down;
+    wire         right_order_down;
+    wire         left_order_load;
+    wire         right_order_load;
+    wire [3:0]   left_order_offset;
+    wire [3:0]   right_order_offset;
+    wire [1:0]   left_order_reason;
+    wire [1:0]   right_order_reason;
+
+    genvar l;
+    generate
+        for (l = 0; l < 32; l = l + 1) begin : lanes
+            wire right = (l >= 16);
+
+            lane_rx receiver (
+                .lane_pin           (lane_p[l]),
+                .eclk               (right ? eclk_right : eclk_left),
+                .sclk               (right ? sclk_right : sclk_left),
+                .sclk_rst           (right ? sclk_right_rst : sclk_left_rst),
+                .deserializer_reset (right ? sclk_divider_reset_right : sclk_divider_reset_left),
+                .side_hold          (right ? right_hold : left_hold),
+                .train_start        (train_start[l]),
+                .train_retrain      (train_retrain[l]),
+                .lane_reset         (lane_reset[l]),
+                .word_strobe        (word_strobe[l]),
+                .word               (word[12*l +: 12]),
+                .word_slot          (word_slot[2*l +: 2]),
+                .word_good          (word_good[l]),
+                .word_bad           (word_bad[l]),
+                .request            (search_request[l]),
+                .request_reason     (search_reason[2*l +: 2]),
+                .mask               (search_mask[12*l +: 12]),
+                .order              (search_order[l]),
+                .order_kind         (right ? right_order_kind   : left_order_kind),
+                .order_steps        (right ? right_order_steps  : left_order_steps),
+                .order_down         (right ? right_order_down   : left_order_down),
+                .order_load         (right ? right_order_load   : left_order_load),
+                .order_offset       (right ? right_order_offset : left_order_offset),
+                .order_reason       (right ? right_order_reason : left_order_reason),
+                .locked             (locked[l]),
+                .lost               (lost[l]),
+                .training           (training[l]),
+                .retrain_toggle     (retrain_toggle[l])
+            );
+        end
+    endgenerate
+
+    // EYE SEARCH, ONE PER SIDE
+    lane_search #(.LANES(16)) left_search (
+        .sclk           (sclk_left),
+        .rst            (sclk_left_rst),
+        .request        (search_request[15:0]),
+        .request_reason (search_reason[31:0]),
+        .mask           (search_mask[191:0]),
+        .order          (search_order[15:0]),
+        .order_kind     (left_order_kind),
+        .order_steps    (left_order_steps),
+        .order_down     (left_order_down),
+        .order_load     (left_order_load),
+        .order_offset   (left_order_offset),
+        .order_reason   (left_order_reason),
+        .eye            (eye[175:0])
+    );
+
+    lane_search #(.LANES(16)) right_search (
+        .sclk           (sclk_right),
+        .rst            (sclk_right_rst),
+        .request        (search_request[31:16]),
+        .request_reason (search_reason[63:32]),
+        .mask           (search_mask[383:192]),
+        .order          (search_order[31:16]),
+        .order_kind     (right_order_kind),
+        .order_steps    (right_order_steps),
+        .order_down     (right_order_down),
+        .order_load     (right_order_load),
+        .order_offset   (right_order_offset),
+        .order_reason   (right_order_reason),
+        .eye            (eye[351:176])
+    );
+
+    // SLOT READ SETTINGS
+    // The read phases, the offset and the mask are taken in phase 2 and held
+    // for the whole next crossing, so a write in mid-crossing never splits
+    // one crossing's reads. A read phase of 3 is read as 2.
+    reg [1:0]  left_phase_used;
+    reg [1:0]  right_phase_used;
+    reg [1:0]  last_phase_used;
+    reg [1:0]  offset_used;
+    reg [31:0] mask_used;
+
+    wire [1:0] left_phase_limited  = (left_read_phase  == 2'd3) ? 2'd2 : left_read_phase;
+    wire [1:0] right_phase_limited = (right_read_phase == 2'd3) ? 2'd2 : right_read_phase;
+
+    always @(posedge clk120 or posedge rst120) begin
+        if (rst120) begin
+            left_phase_used  <= 2'd0;
+            right_phase_used <= 2'd0;
+            last_phase_used  <= 2'd0;
+            offset_used      <= 2'd0;
+            mask_used        <= 32'd0;
+        end else if (phase == 2'd2) begin
+            left_phase_used  <= left_phase_limited;
+            right_phase_used <= right_phase_limited;
+            last_phase_used  <= (left_phase_limited > right_phase_limited) ? left_phase_limited
+                                                                           : right_phase_limited;
+            offset_used      <= lane_crossing_offset;
+            mask_used        <= lane_mask;
+        end
+    end
+
+    // The slot of the next cycle. The crossing number steps and the new
+    // offset is taken at the end of phase 2.
+    wire [1:0] slot_next = (phase == 2'd2) ? bx[1:0] + lane_crossing_offset + 2'd1
+                                           : bx[1:0] + offset_used;
+
+    // Both sides' words are presented in the cycle after the later read.
+    always @(posedge clk120 or posedge rst120) begin
+        if (rst120)
+            lanes_valid <= 1'b0;
+        else
+            lanes_valid <= (phase == last_phase_used);
+    end
+
+    // BRIDGES AND SLOT BUFFERS
+    wire [31:0] locked_120;
+    wire [31:0] lost_120;
+    wire [31:0] training_120;
+    wire [31:0] retrain_event;
+    wire [31:0] read_bad;
+    wire [31:0] read_slot_error;
+    wire [63:0] write_phase;
+    wire [31:0] lane_enable = locked_120 & ~mask_used & {{16{right_ready}}, {16{left_ready}}};
+
+    reg         command_request_left;
+    reg         command_request_right;
+    reg  [1:0]  command_code;
+    reg  [31:0] command_lanes;
+    wire        command_done_left;
+    wire        command_done_right;
+    wire        command_error_left;
+    wire        command_error_right;
+    reg         snapshot_request_left;
+    reg         snapshot_request_right;
+    reg  [3:0]  snapshot_lane;
+    wire        snapshot_done_left;
+    wire        snapshot_done_right;
+    wire        snapshot_error_left;
+    wire        snapshot_error_right;
+    wire [10:0] snapshot_data_left;
+    wire [10:0] snapshot_data_right;
+
+    lane_bridge #(.LANES(16)) left_bridge (
+        .clk120            (clk120),
+        .rst120            (rst120),
+        .sclk              (sclk_left),
+        .sclk_rst          (sclk_left_rst),
+        .side_ready        (left_ready),
+        .side_hold_120     (left_hold_120),
+        .command_request   (command_request_left),
+        .command_code      (command_code),
+        .command_lanes     (command_lanes[15:0]),
+        .command_done      (command_done_left),
+        .command_error     (command_error_left),
+        .snapshot_request  (snapshot_request_left),
+        .snapshot_lane     (snapshot_lane),
+        .snapshot_done     (snapshot_done_left),
+        .snapshot_error    (snapshot_error_left),
+        .snapshot_data     (snapshot_data_left),
+        .locked_120        (locked_120[15:0]),
+        .lost_120          (lost_120[15:0]),
+        .training_120      (training_120[15:0]),
+        .retrain_event_120 (retrain_event[15:0]),
+        .side_hold         (left_hold),
+        .train_start       (train_start[15:0]),
+        .train_retrain     (train_retrain[15:0]),
+        .lane_reset        (lane_reset[15:0]),
+        .locked            (locked[15:0]),
+        .lost              (lost[15:0]),
+        .training          (training[15:0]),
+        .retrain_toggle    (retrain_toggle[15:0]),
+        .eye               (eye[175:0])
+    );
+
+    lane_bridge #(.LANES(16)) right_bridge (
+        .clk120            (clk120),
+        .rst120            (rst120),
+        .sclk              (sclk_right),
+        .sclk_rst          (sclk_right_rst),
+        .side_ready        (right_ready),
+        .side_hold_120     (right_hold_120),
+        .command_request   (command_request_right),
+        .command_code      (command_code),
+        .command_lanes     (command_lanes[31:16]),
+        .command_done      (command_done_right),
+        .command_error     (command_error_right),
+        .snapshot_request  (snapshot_request_right),
+        .snapshot_lane     (snapshot_lane),
+        .snapshot_done     (snapshot_done_right),
+        .snapshot_error    (snapshot_error_right),
+        .snapshot_data     (snapshot_data_right),
+        .locked_120        (locked_120[31:16]),
+        .lost_120          (lost_120[31:16]),
+        .training_120      (training_120[31:16]),
+        .retrain_event_120 (retrain_event[31:16]),
+        .side_hold         (right_hold),
+        .train_start       (train_start[31:16]),
+        .train_retrain     (train_retrain[31:16]),
+        .lane_reset        (lane_reset[31:16]),
+        .locked            (locked[31:16]),
+        .lost              (lost[31:16]),
+        .training          (training[31:16]),
+        .retrain_toggle    (retrain_toggle[31:16]),
+        .eye               (eye[351:176])
+    );
+
+    lane_slots #(.LANES(16)) left_slots (
+        .sclk            (sclk_left),
+        .sclk_rst        (sclk_left_rst),
+        .write_strobe    (word_strobe[15:0]),
+        .write_slot      (word_slot[31:0]),
+        .write_word      (word[191:0]),
+        .write_good      (word_good[15:0]),
+        .write_bad       (word_bad[15:0]),
+        .clk120          (clk120),
+        .rst120          (rst120),
+        .phase           (phase),
+        .read            (phase == left_phase_used),
+        .slot_next       (slot_next),
+        .lane_locked     (locked_120[15:0]),
+        .lane_enable     (lane_enable[15:0]),
+        .read_word       (lane_words[191:0]),
+        .read_used       (lane_used[15:0]),
+        .read_bad        (read_bad[15:0]),
+        .read_slot_error (read_slot_error[15:0]),
+        .write_phase     (write_phase[31:0])
+    );
+
+    lane_slots #(.LANES(16)) right_slots (
+        .sclk            (sclk_right),
+        .sclk_rst        (sclk_right_rst),
+        .write_strobe    (word_strobe[31:16]),
+        .write_slot      (word_slot[63:32]),
+        .write_word      (word[383:192]),
+        .write_good      (word_good[31:16]),
+        .write_bad       (word_bad[31:16]),
+        .clk120          (clk120),
+        .rst120          (rst120),
+        .phase           (phase),
+        .read            (phase == right_phase_used),
+        .slot_next       (slot_next),
+        .lane_locked     (locked_120[31:16]),
+        .lane_enable     (lane_enable[31:16]),
+        .read_word       (lane_words[383:192]),
+        .read_used       (lane_used[31:16]),
+        .read_bad        (read_bad[31:16]),
+        .read_slot_error (read_slot_error[31:16]),
+        .write_phase     (write_phase[63:32])
+    );
+
+    assign lane_locked = locked_120;
+
+    // COUNTERS
+    reg         counter_request;
+    reg  [1:0]  counter_array;
+    reg  [4:0]  counter_lane;
+    wire        counter_done;
+    wire [31:0] counter_value;
+
+    lane_counters counters (
+        .clk              (clk120),
+        .rst              (rst120),
+        .bad_event        (read_bad),
+        .slot_error_event (read_slot_error),
+        .retrain_event    (retrain_event),
+        .read_request     (counter_request),
+        .read_array       (counter_array),
+        .read_lane        (counter_lane),
+        .read_done        (counter_done),
+        .read_value       (counter_value)
+    );
+
+    // REGISTER BUS
+    // Words are decoded on address bits 7:0. Commands go to each side whose
+    // half of the lane mask is not zero, and the answer waits for both. A
+    // training status read waits for the retrain count and for the snapshot
+    // of the recorded tap from the lane's side.
+    localparam [7:0] ADDR_LOST     = 8'h20;
+    localparam [7:0] ADDR_TRAINING = 8'h21;
+    localparam [7:0] ADDR_START    = 8'h22;
+    localparam [7:0] ADDR_PHASE_0  = 8'h23;
+    localparam [7:0] ADDR_PHASE_1  = 8'h24;
+    localparam [7:0] ADDR_RETRAIN  = 8'h25;
+    localparam [7:0] ADDR_RESET    = 8'h26;
+
+    wire [7:0] address  = bus_addr[7:0];
+    wire       request  = bus_valid && !bus_ready;
+    reg        busy;
+    reg        wait_left;
+    reg        wait_right;
+    reg        wait_counter;
+    reg        wait_snapshot;
+    reg        answer_error;
+    reg [31:0] answer_data;
+    reg        snapshot_right;
+
+    wire command_word = (address == ADDR_START) || (address == ADDR_RETRAIN) || (address == ADDR_RESET);
+    wire [1:0] code_of_address = (address == ADDR_START)   ? 2'd1 :
+                                 (address == ADDR_RETRAIN) ? 2'd2 : 2'd3;
+
+    always @(posedge clk120 or posedge rst120) begin
+        if (rst120) begin
+            bus_ready              <= 1'b0;
+            bus_rdata              <= 32'd0;
+            bus_error              <= 1'b0;
+            busy                   <= 1'b0;
+            wait_left              <= 1'b0;
+            wait_right             <= 1'b0;
+            wait_counter           <= 1'b0;
+            wait_snapshot          <= 1'b0;
+            answer_error           <= 1'b0;
+            answer_data            <= 32'd0;
+            snapshot_right         <= 1'b0;
+            command_request_left   <= 1'b0;
+            command_request_right  <= 1'b0;
+            command_code           <= 2'd0;
+            command_lanes          <= 32'd0;
+            snapshot_request_left  <= 1'b0;
+            snapshot_request_right <= 1'b0;
+            snapshot_lane          <= 4'd0;
+            counter_request        <= 1'b0;
+            counter_array          <= 2'd0;
+            counter_lane           <= 5'd0;
+        end else begin
+            bus_ready              <= 1'b0;
+            bus_error              <= 1'b0;
+            command_request_left   <= 1'b0;
+            command_request_right  <= 1'b0;
+            snapshot_request_left  <= 1'b0;
+            snapshot_request_right <= 1'b0;
+            counter_request        <= 1'b0;
+
+            if (!busy && request) begin
+                // DECODE
+                answer_error <= 1'b0;
+                answer_data  <= 32'd0;
+                if (address == ADDR_LOST || address == ADDR_TRAINING ||
+                    address == ADDR_PHASE_0 || address == ADDR_PHASE_1) begin
+                    bus_ready <= 1'b1;
+                    if (!bus_write)
+                        bus_rdata <= (address == ADDR_LOST)     ? lost_120 :
+                                     (address == ADDR_TRAINING) ? training_120 :
+                                     (address == ADDR_PHASE_0)  ? write_phase[31:0] : write_phase[63:32];
+                    else
+                        bus_rdata <= 32'd0;
+                end else if (command_word) begin
+                    if (!bus_write || bus_wdata == 32'd0) begin
+                        bus_ready <= 1'b1;
+                        bus_rdata <= 32'd0;
+                    end else begin
+                        busy                  <= 1'b1;
+                        command_code          <= code_of_address;
+                        command_lanes         <= bus_wdata;
+                        command_request_left  <= (bus_wdata[15:0] != 16'd0);
+                        command_request_right <= (bus_wdata[31:16] != 16'd0);
+                        wait_left             <= (bus_wdata[15:0] != 16'd0);
+                        wait_right            <= (bus_wdata[31:16] != 16'd0);
+                    end
+                end else if (address >= 8'h40 && address <= 8'h9F) begin
+                    if (bus_write) begin
+                        bus_ready <= 1'b1;
+                        bus_rdata <= 32'd0;
+                    end else begin
+                        busy            <= 1'b1;
+                        counter_request <= 1'b1;
+                        counter_array   <= address[6:5] - 2'd2;
+                        counter_lane    <= address[4:0];
+                        wait_counter    <= 1'b1;
+                        if (address >= 8'h80) begin
+                            snapshot_lane          <= address[3:0];
+                            snapshot_right         <= address[4];
+                            snapshot_request_left  <= !address[4];
+                            snapshot_request_right <= address[4];
+                            wait_snapshot          <= 1'b1;
+                        end
+                    end
+                end else begin
+                    bus_ready <= 1'b1;
+                    bus_error <= 1'b1;
+                    bus_rdata <= 32'd0;
+                end
+
+            end else if (busy) begin
+                // ANSWERS OF THE UNITS BEHIND
+                if (command_done_left) begin
+                    wait_left <= 1'b0;
+                    if (command_error_left)
+                        answer_error <= 1'b1;
+                end
+                if (command_done_right) begin
+                    wait_right <= 1'b0;
+                    if (command_error_right)
+                        answer_error <= 1'b1;
+                end
+                if (counter_done) begin
+                    wait_counter <= 1'b0;
+                    if (wait_snapshot)
+                        answer_data[31:16] <= counter_value[15:0];
+                    else
+                        answer_data <= counter_value;
+                end
+                if (snapshot_right ? snapshot_done_right : snapshot_done_left) begin
+                    wait_snapshot     <= 1'b0;
+                    answer_data[11:8] <= snapshot_right ? snapshot_data_right[10:7] : snapshot_data_left[10:7];
+                    answer_data[6:0]  <= snapshot_right ? snapshot_data_right[6:0]  : snapshot_data_left[6:0];
+                    if (snapshot_right ? snapshot_error_right : snapshot_error_left)
+                        answer_error <= 1'b1;
+                end
+                if (!wait_left && !wait_right && !wait_counter && !wait_snapshot &&
+                    !command_request_left && !command_request_right &&
+                    !counter_request && !snapshot_request_left && !snapshot_request_right) begin
+                    busy      <= 1'b0;
+                    bus_ready <= 1'b1;
+                    bus_error <= answer_error;
+                    bus_rdata <= answer_error ? 32'd0 : answer_data;
+                end
+            end
+        end
+    end
+
+endmodule
+
+`default_nettype wire

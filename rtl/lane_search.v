@@ -1,0 +1,560 @@
+// Eye search of the lanes of one side, one lane served per cycle.
+`default_nettype none
+
+module lane_search #(
+    parameter integer LANES = 16
+) (
+    input  wire                sclk,
+    input  wire                rst,
+
+    // LANES
+    input  wire [LANES-1:0]    request,
+    input  wire [2*LANES-1:0]  request_reason,   // 0 clear, 1 result, 2 retrain, 3 start
+    input  wire [12*LANES-1:0] mask,
+    output reg  [LANES-1:0]    order,            // one lane, one cycle
+    output reg  [1:0]          order_kind,       // 0 idle, 1 measure, 2 lock, 3 think
+    output reg  [6:0]          order_steps,
+    output reg                 order_down,
+    output reg                 order_load,
+    output reg  [3:0]          order_offset,
+    output reg  [1:0]          order_reason,
+
+    // RECORDED EYE OF EACH LANE
+    output wire [11*LANES-1:0] eye               // word offset in bits 10:7, tap in 6:0
+);
+
+    localparam [3:0] COARSE_LAST  = 4'd12;    // tap 96
+    localparam [3:0] COARSE_LIMIT = 4'd15;    // tap 120
+    localparam [6:0] CENTRE_START = 7'd64;
+
+    localparam [1:0] REASON_CLEAR   = 2'd0;
+    localparam [1:0] REASON_RESULT  = 2'd1;
+    localparam [1:0] REASON_RETRAIN = 2'd2;
+
+    localparam [1:0] ORDER_IDLE    = 2'd0;
+    localparam [1:0] ORDER_MEASURE = 2'd1;
+    localparam [1:0] ORDER_LOCK    = 2'd2;
+    localparam [1:0] ORDER_THINK   = 2'd3;
+
+    localparam [3:0] S_IDLE    = 4'd0;
+    localparam [3:0] S_QUICK   = 4'd1;
+    localparam [3:0] S_COARSE  = 4'd2;
+    localparam [3:0] S_CLOSE   = 4'd3;
+    localparam [3:0] S_CHOOSE  = 4'd4;
+    localparam [3:0] S_RIGHT   = 4'd5;
+    localparam [3:0] S_LEFT    = 4'd6;
+    localparam [3:0] S_PREP    = 4'd7;
+    localparam [3:0] S_CONFIRM = 4'd8;
+    localparam [3:0] S_LOCKED  = 4'd9;
+
+    // SEARCH STATE OF EACH LANE
+    // A coarse run is a stretch of coarse points (8 taps apart) passing at
+    // one offset. The run nearest to the centre target is kept.
+    localparam integer WIDTH = 85;
+
+    reg [WIDTH-1:0] entries [0:LANES-1];
+
+    // fields of one entry
+    reg [3:0] step;
+    reg [6:0] tap;
+    reg [3:0] offset;
+    reg [3:0] point;
+    reg       run_valid;
+    reg [3:0] run_start;
+    reg [3:0] run_end;
+    reg [3:0] run_offset;
+    reg       best_valid;
+    reg [3:0] best_start;
+    reg [3:0] best_end;
+    reg [3:0] best_offset;
+    reg [6:0] best_distance;
+    reg [6:0] left_edge;
+    reg [6:0] right_edge;
+    reg [6:0] centre_target;
+    reg       eye_valid;
+    reg [6:0] eye_tap;
+    reg [3:0] eye_offset;
+
+    // ARBITER
+    // Requests are registered, and a served lane is left out until its
+    // order has taken effect and its registered request shows it. The lowest
+    // waiting lane is served. A lane asks once per judgement of about 60
+    // cycles and is then left out for six, so a lane waits at most one cycle
+    // for each other lane of the side.
+    reg  [LANES-1:0]   request_seen;
+    reg  [2*LANES-1:0] reason_seen;
+    reg  [LANES-1:0]   grant_a;
+    reg  [LANES-1:0]   grant_b;
+    reg  [LANES-1:0]   grant_c;
+    reg  [LANES-1:0]   grant_d;
+    reg  [LANES-1:0]   order_seen;
+    reg  [LANES-1:0]   busy;
+    wire [LANES-1:0]   candidates = request_seen & ~busy;
+    integer n;
+
+    // lowest set bit of 16, as found and index, by a tree of depth three
+    function [4:0] lowest(input [15:0] bits);
+        reg [1:0] quarter;
+        reg [2:0] group;         // the fourth bit is set when these are clear
+        begin
+            if (bits[3:0] != 4'd0)       begin quarter = 2'd0; group = bits[2:0];   end
+            else if (bits[7:4] != 4'd0)  begin quarter = 2'd1; group = bits[6:4];   end
+            else if (bits[11:8] != 4'd0) begin quarter = 2'd2; group = bits[10:8];  end
+            else                         begin quarter = 2'd3; group = bits[14:12]; end
+            lowest[4]   = (bits != 16'd0);
+            lowest[3:2] = quarter;
+            lowest[1:0] = group[0] ? 2'd0 : group[1] ? 2'd1 : group[2] ? 2'd2 : 2'd3;
+        end
+    endfunction
+
+    wire [4:0]       chosen      = lowest({{(16 - LANES){1'b0}}, candidates});
+    wire             grant_found = chosen[4];
+    wire [3:0]       grant_lane  = chosen[3:0];    // LANES is at most 16
+    wire [LANES-1:0] grant       = grant_found ? ({{(LANES - 1){1'b0}}, 1'b1} << grant_lane) : {LANES{1'b0}};
+
+    // STAGE A: GRANT
+    reg       a_valid;
+    reg [3:0] a_lane;
+
+    always @(posedge sclk or posedge rst) begin
+        if (rst) begin
+            request_seen <= {LANES{1'b0}};
+            reason_seen  <= {2*LANES{1'b0}};
+            busy         <= {LANES{1'b0}};
+            grant_a      <= {LANES{1'b0}};
+            a_valid      <= 1'b0;
+            a_lane       <= 4'd0;
+        end else begin
+            request_seen <= request;
+            reason_seen  <= request_reason;
+            busy         <= grant | grant_a | grant_b | grant_c | grant_d | order | order_seen;
+            grant_a      <= grant;
+            a_valid      <= grant_found;
+            a_lane       <= grant_lane;
+        end
+    end
+
+    // STAGE B: STATE AND MASK OF THE LANE
+    reg             b_valid;
+    reg [3:0]       b_lane;
+    reg [1:0]       b_reason;
+    reg [WIDTH-1:0] b_entry;
+    reg [11:0]      b_mask;
+
+    always @(posedge sclk or posedge rst) begin
+        if (rst) begin
+            grant_b  <= {LANES{1'b0}};
+            b_valid  <= 1'b0;
+            b_lane   <= 4'd0;
+            b_reason <= 2'd0;
+            b_entry  <= {WIDTH{1'b0}};
+            b_mask   <= 12'd0;
+        end else begin
+            grant_b  <= grant_a;
+            b_valid  <= a_valid;
+            b_lane   <= a_lane;
+            b_reason <= reason_seen[2*a_lane +: 2];
+            b_entry  <= entries[a_lane];
+            b_mask   <= mask[12*a_lane +: 12];
+        end
+    end
+
+    // STAGE C: JUDGEMENT OF THE TAP AND DISTANCE OF THE RUN
+    wire [3:0] b_best_offset = b_entry[43:40];
+    wire [3:0] b_eye_offset  = b_entry[3:0];
+    wire [3:0] b_run_start   = b_entry[64:61];
+    wire [3:0] b_run_end     = b_entry[60:57];
+    wire [3:0] b_run_offset  = b_entry[56:53];
+    wire       b_run_valid   = b_entry[65];
+    wire [6:0] b_left_edge   = b_entry[32:26];
+    wire [6:0] b_right_edge  = b_entry[25:19];
+    wire [6:0] b_centre      = b_entry[18:12];
+
+    wire        b_single    = (b_mask != 12'd0) && ((b_mask & (b_mask - 12'd1)) == 12'd0);
+    wire [15:0] b_mask_wide = {4'd0, b_mask};
+    reg  [3:0]  b_index;       // lowest passing offset
+
+    always @(*) begin
+        b_index = 4'd0;
+        for (n = 11; n >= 0; n = n - 1)
+            if (b_mask[n])
+                b_index = n[3:0];
+    end
+
+    // distance of the run centre from the centre target, in taps
+    wire [4:0] b_run_sum        = {1'b0, b_run_start} + {1'b0, b_run_end};
+    wire [7:0] b_run_difference = {1'b0, b_run_sum, 2'b00} - {1'b0, b_centre};
+    wire [6:0] b_run_distance   = b_run_difference[7] ? 7'd0 - b_run_difference[6:0] : b_run_difference[6:0];
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    // Bit 0 is dropped by the halving.
+    wire [7:0] b_centre_sum = {1'b0, b_left_edge} + {1'b0, b_right_edge};
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    reg             c_valid;
+    reg [3:0]       c_lane;
+    reg [1:0]       c_reason;
+    reg [WIDTH-1:0] c_entry;
+    reg             c_single;
+    reg [3:0]       c_index;
+    reg             c_best_pass;
+    reg             c_eye_pass;
+    reg             c_run_continues;
+    reg [6:0]       c_run_distance;
+    reg [6:0]       c_centre_tap;
+
+    always @(posedge sclk or posedge rst) begin
+        if (rst) begin
+            grant_c         <= {LANES{1'b0}};
+            c_valid         <= 1'b0;
+            c_lane          <= 4'd0;
+            c_reason        <= 2'd0;
+            c_entry         <= {WIDTH{1'b0}};
+            c_single        <= 1'b0;
+            c_index         <= 4'd0;
+            c_best_pass     <= 1'b0;
+            c_eye_pass      <= 1'b0;
+            c_run_continues <= 1'b0;
+            c_run_distance  <= 7'd0;
+            c_centre_tap    <= 7'd0;
+        end else begin
+            grant_c         <= b_valid ? grant_b : {LANES{1'b0}};
+            c_valid         <= b_valid;
+            c_lane          <= b_lane;
+            c_reason        <= b_reason;
+            c_entry         <= b_entry;
+            c_single        <= b_single;
+            c_index         <= b_index;
+            c_best_pass     <= b_mask_wide[b_best_offset];
+            c_eye_pass      <= b_mask_wide[b_eye_offset];
+            c_run_continues <= b_run_valid && b_single && b_index == b_run_offset;
+            c_run_distance  <= b_run_distance;
+            c_centre_tap    <= b_centre_sum[7:1];
+        end
+    end
+
+    // STAGE D: DECISION
+    wire [3:0] c_step          = c_entry[84:81];
+    wire [6:0] c_tap           = c_entry[80:74];
+    wire [3:0] c_offset        = c_entry[73:70];
+    wire [3:0] c_point         = c_entry[69:66];
+    wire       c_run_valid     = c_entry[65];
+    wire [3:0] c_run_start     = c_entry[64:61];
+    wire [3:0] c_run_end       = c_entry[60:57];
+    wire [3:0] c_run_offset    = c_entry[56:53];
+    wire       c_best_valid    = c_entry[52];
+    wire [3:0] c_best_start    = c_entry[51:48];
+    wire [3:0] c_best_end      = c_entry[47:44];
+    wire [3:0] c_best_offset   = c_entry[43:40];
+    wire [6:0] c_best_distance = c_entry[39:33];
+    wire [6:0] c_left_edge     = c_entry[32:26];
+    wire [6:0] c_right_edge    = c_entry[25:19];
+    wire [6:0] c_centre_target = c_entry[18:12];
+    wire       c_eye_valid     = c_entry[11];
+    wire [6:0] c_eye_tap       = c_entry[10:4];
+    wire [3:0] c_eye_offset    = c_entry[3:0];
+
+    wire run_better = c_run_valid && (!c_best_valid || c_run_distance < c_best_distance);
+
+    reg [1:0] kind;
+    reg [6:0] target;
+    reg       load;
+
+    always @(*) begin
+        step          = c_step;
+        tap           = c_tap;
+        offset        = c_offset;
+        point         = c_point;
+        run_valid     = c_run_valid;
+        run_start     = c_run_start;
+        run_end       = c_run_end;
+        run_offset    = c_run_offset;
+        best_valid    = c_best_valid;
+        best_start    = c_best_start;
+        best_end      = c_best_end;
+        best_offset   = c_best_offset;
+        best_distance = c_best_distance;
+        left_edge     = c_left_edge;
+        right_edge    = c_right_edge;
+        centre_target = c_centre_target;
+        eye_valid     = c_eye_valid;
+        eye_tap       = c_eye_tap;
+        eye_offset    = c_eye_offset;
+        kind          = ORDER_IDLE;
+        target        = c_tap;
+        load          = 1'b0;
+
+        if (c_reason == REASON_CLEAR) begin
+            // LANE RESET
+            step       = S_IDLE;
+            tap        = 7'd0;
+            offset     = 4'd0;
+            run_valid  = 1'b0;
+            best_valid = 1'b0;
+            eye_valid  = 1'b0;
+            eye_tap    = 7'd0;
+            eye_offset = 4'd0;
+
+        end else if (c_reason == REASON_RETRAIN && c_eye_valid) begin
+            // RETRAIN, LAST GOOD TAP AND OFFSET FIRST
+            step   = S_QUICK;
+            offset = c_eye_offset;
+            kind   = ORDER_MEASURE;
+            target = c_eye_tap;
+
+        end else if (c_reason != REASON_RESULT) begin
+            // FULL TRAINING FROM THE MIDDLE OF THE DELAY RANGE
+            if (c_reason != REASON_RETRAIN) begin
+                eye_valid  = 1'b0;
+                eye_tap    = 7'd0;
+                eye_offset = 4'd0;
+            end
+            step          = S_COARSE;
+            point         = 4'd0;
+            run_valid     = 1'b0;
+            best_valid    = 1'b0;
+            centre_target = CENTRE_START;
+            kind          = ORDER_MEASURE;
+            target        = 7'd0;
+            load          = 1'b1;
+
+        end else begin
+            case (c_step)
+                S_QUICK: begin
+                    if (c_eye_pass) begin
+                        step = S_LOCKED;
+                        kind = ORDER_LOCK;
+                    end else begin
+                        // the recorded eye centre stays the target
+                        step          = S_COARSE;
+                        point         = 4'd0;
+                        run_valid     = 1'b0;
+                        best_valid    = 1'b0;
+                        centre_target = c_eye_tap;
+                        kind          = ORDER_MEASURE;
+                        target        = 7'd0;
+                        load          = 1'b1;
+                    end
+                end
+
+                // COARSE SWEEP
+                // A run still passing at tap 96 is followed up to tap 120, so
+                // that its far edge is bracketed.
+                S_COARSE: begin
+                    if (c_run_valid && !c_run_continues && run_better) begin
+                        best_valid    = 1'b1;
+                        best_start    = c_run_start;
+                        best_end      = c_run_end;
+                        best_offset   = c_run_offset;
+                        best_distance = c_run_distance;
+                    end
+                    if (c_run_continues) begin
+                        run_end = c_point;
+                    end else if (c_single) begin
+                        run_valid  = 1'b1;
+                        run_start  = c_point;
+                        run_end    = c_point;
+                        run_offset = c_index;
+                    end else begin
+                        run_valid = 1'b0;
+                    end
+                    if (c_point < COARSE_LAST || (c_single && c_point < COARSE_LIMIT)) begin
+                        point  = c_point + 4'd1;
+                        kind   = ORDER_MEASURE;
+                        target = {c_point + 4'd1, 3'b000};
+                    end else begin
+                        step = S_CLOSE;
+                        kind = ORDER_THINK;
+                    end
+                end
+
+                // last run of the sweep
+                S_CLOSE: begin
+                    if (run_better) begin
+                        best_valid    = 1'b1;
+                        best_start    = c_run_start;
+                        best_end      = c_run_end;
+                        best_offset   = c_run_offset;
+                        best_distance = c_run_distance;
+                    end
+                    step = S_CHOOSE;
+                    kind = ORDER_THINK;
+                end
+
+                S_CHOOSE: begin
+                    kind = ORDER_MEASURE;
+                    if (!c_best_valid) begin
+                        step      = S_COARSE;
+                        point     = 4'd0;
+                        run_valid = 1'b0;
+                        target    = 7'd0;
+                        load      = 1'b1;
+                    end else begin
+                        step       = S_RIGHT;
+                        left_edge  = {c_best_start, 3'b000};
+                        right_edge = {c_best_end, 3'b000};
+                        target     = {c_best_end, 3'b001};
+                    end
+                end
+
+                // EDGE REFINEMENT, TAP BY TAP
+                S_RIGHT: begin
+                    if (c_best_pass)
+                        right_edge = c_tap;
+                    if (c_best_pass && c_tap[2:0] != 3'd7) begin
+                        kind   = ORDER_MEASURE;
+                        target = c_tap + 7'd1;
+                    end else if (c_best_start == 4'd0) begin
+                        step = S_PREP;
+                        kind = ORDER_THINK;
+                    end else begin
+                        step   = S_LEFT;
+                        kind   = ORDER_MEASURE;
+                        target = {c_best_start, 3'b000} - 7'd1;
+                    end
+                end
+
+                S_LEFT: begin
+                    if (c_best_pass)
+                        left_edge = c_tap;
+                    if (c_best_pass && c_tap[2:0] != 3'd1) begin
+                        kind   = ORDER_MEASURE;
+                        target = c_tap - 7'd1;
+                    end else begin
+                        step = S_PREP;
+                        kind = ORDER_THINK;
+                    end
+                end
+
+                // CENTRE AND CONFIRMATION
+                S_PREP: begin
+                    step   = S_CONFIRM;
+                    offset = c_best_offset;
+                    kind   = ORDER_MEASURE;
+                    target = c_centre_tap;
+                end
+
+                S_CONFIRM: begin
+                    if (c_single && c_index == c_offset) begin
+                        step       = S_LOCKED;
+                        eye_valid  = 1'b1;
+                        eye_tap    = c_tap;
+                        eye_offset = c_offset;
+                        kind       = ORDER_LOCK;
+                    end else begin
+                        step       = S_COARSE;
+                        point      = 4'd0;
+                        run_valid  = 1'b0;
+                        best_valid = 1'b0;
+                        kind       = ORDER_MEASURE;
+                        target     = 7'd0;
+                        load       = 1'b1;
+                    end
+                end
+
+                default: begin
+                    step = S_IDLE;
+                end
+            endcase
+        end
+
+        if (kind == ORDER_MEASURE)
+            tap = target;
+    end
+
+    wire [WIDTH-1:0] new_entry = {step, tap, offset, point,
+                                  run_valid, run_start, run_end, run_offset,
+                                  best_valid, best_start, best_end, best_offset, best_distance,
+                                  left_edge, right_edge, centre_target,
+                                  eye_valid, eye_tap, eye_offset};
+
+    reg        d_valid;
+    reg [3:0]  d_lane;
+    reg [WIDTH-1:0] d_entry;
+    reg [10:0] d_eye;
+    reg [1:0]  d_kind;
+    reg [6:0]  d_target;
+    reg [6:0]  d_from_tap;
+    reg        d_load;
+    reg [3:0]  d_offset;
+    reg [1:0]  d_reason;
+
+    always @(posedge sclk or posedge rst) begin
+        if (rst) begin
+            grant_d    <= {LANES{1'b0}};
+            d_valid    <= 1'b0;
+            d_lane     <= 4'd0;
+            d_entry    <= {WIDTH{1'b0}};
+            d_eye      <= 11'd0;
+            d_kind     <= ORDER_IDLE;
+            d_target   <= 7'd0;
+            d_from_tap <= 7'd0;
+            d_load     <= 1'b0;
+            d_offset   <= 4'd0;
+            d_reason   <= 2'd0;
+        end else begin
+            grant_d    <= c_valid ? grant_c : {LANES{1'b0}};
+            d_valid    <= c_valid;
+            d_lane     <= c_lane;
+            d_entry    <= new_entry;
+            d_eye      <= {eye_offset, eye_tap};
+            d_kind     <= kind;
+            d_target   <= target;
+            d_from_tap <= load ? 7'd0 : c_tap;
+            d_load     <= load;
+            d_offset   <= offset;
+            d_reason   <= c_reason;
+        end
+    end
+
+    // STAGE E: STEPS AND WRITE-BACK
+    // The lane knows only the steps, the search keeps its tap. The entry is
+    // written back a cycle after the decision, well before the lane can be
+    // served again.
+    always @(posedge sclk)
+        if (d_valid)
+            entries[d_lane] <= d_entry;
+
+    wire       down  = d_target < d_from_tap;
+    wire [6:0] steps = down ? d_from_tap - d_target : d_target - d_from_tap;
+
+    // ORDERS
+    always @(posedge sclk or posedge rst) begin
+        if (rst) begin
+            order        <= {LANES{1'b0}};
+            order_seen   <= {LANES{1'b0}};
+            order_kind   <= ORDER_IDLE;
+            order_steps  <= 7'd0;
+            order_down   <= 1'b0;
+            order_load   <= 1'b0;
+            order_offset <= 4'd0;
+            order_reason <= 2'd0;
+        end else begin
+            order        <= d_valid ? grant_d : {LANES{1'b0}};
+            order_seen   <= order;
+            order_kind   <= d_kind;
+            order_steps  <= steps;
+            order_down   <= down;
+            order_load   <= d_load;
+            order_offset <= d_offset;
+            order_reason <= d_reason;
+        end
+    end
+
+    // Written with the entry, so they follow it without a reset.
+    reg [10:0] eyes [0:LANES-1];
+
+    always @(posedge sclk)
+        if (d_valid)
+            eyes[d_lane] <= d_eye;
+
+    genvar l;
+    generate
+        for (l = 0; l < LANES; l = l + 1) begin : eye_out
+            assign eye[11*l +: 11] = eyes[l];
+        end
+    endgenerate
+
+endmodule
+
+`default_nettype wire

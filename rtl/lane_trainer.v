@@ -1,0 +1,242 @@
+// Delay stepping, offset judgement and loss detection of one lane.
+`default_nettype none
+
+module lane_trainer (
+    input  wire        sclk,
+    input  wire        rst,              // side reset, released on sclk
+    input  wire        side_hold,        // sclk of the side is being restarted
+    input  wire        train_start,
+    input  wire        train_retrain,
+    input  wire        lane_reset,
+
+    // WORD CHECKS
+    input  wire [1:0]  group_phase,
+    input  wire [3:0]  window_good,      // word ending at each bit of the latest group
+    input  wire        word_strobe,
+    input  wire        word_good,
+
+    // DELAY LINE
+    output reg         delay_loadn,
+    output reg         delay_move,
+    output reg         delay_direction,  // 1 decreases the delay
+
+    // EYE SEARCH OF THE SIDE
+    output wire        request,
+    output wire [1:0]  request_reason,   // 0 clear, 1 result, 2 retrain, 3 start
+    output reg  [11:0] mask,             // offsets that passed at the last tap
+    input  wire        order,            // this lane is served in this cycle
+    input  wire [1:0]  order_kind,       // 0 idle, 1 measure, 2 lock, 3 think
+    input  wire [6:0]  order_steps,      // delay steps before the judgement
+    input  wire        order_down,
+    input  wire        order_load,       // LOADN to tap 0 before stepping
+    input  wire [3:0]  order_offset,
+    input  wire [1:0]  order_reason,     // the request that the order answers
+
+    // STATUS
+    output reg  [3:0]  offset,           // 4 x group phase + bit position
+    output reg         locked,
+    output reg         lost,
+    output wire        training,
+    output reg         retrain_toggle    // changes at every retrain
+);
+
+    // The flush covers the DELAYF-to-history pipeline after the last step,
+    // so that every judged window and the word before it were sampled at
+    // the new tap. A judgement is 16 crossings of 3 cycles. One counter
+    // serves the steps, the flush and the judgement in turn.
+    localparam [6:0] FLUSH_CYCLES = 7'd9;
+    localparam [6:0] JUDGE_CYCLES = 7'd48;
+
+    localparam [1:0] ORDER_IDLE    = 2'd0;
+    localparam [1:0] ORDER_MEASURE = 2'd1;
+    localparam [1:0] ORDER_LOCK    = 2'd2;
+
+    localparam [2:0] E_IDLE   = 3'd0;
+    localparam [2:0] E_LOAD   = 3'd1;
+    localparam [2:0] E_MOVE   = 3'd2;
+    localparam [2:0] E_SETTLE = 3'd3;
+    localparam [2:0] E_JUDGE  = 3'd4;
+    localparam [2:0] E_WAIT   = 3'd5;
+    localparam [2:0] E_LOCKED = 3'd6;
+    localparam [2:0] E_HOLD   = 3'd7;
+
+    reg [2:0] state;
+    reg [6:0] count;
+    reg       bad_last;
+    reg       pending_start;
+    reg       pending_retrain;
+    reg       pending_clear;
+    reg       resume;
+
+    assign request        = !side_hold && state != E_HOLD &&
+                            (pending_start || pending_clear || pending_retrain || state == E_WAIT);
+    assign request_reason = pending_start   ? 2'd3 :
+                            pending_clear   ? 2'd0 :
+                            pending_retrain ? 2'd2 : 2'd1;
+    assign training       = pending_start || pending_retrain ||
+                            (state != E_IDLE && state != E_LOCKED && state != E_HOLD);
+
+    // The loss check takes the word check a cycle late, to keep it off the
+    // path from the word multiplexer to the slots.
+    reg  strobe_seen;
+    reg  good_seen;
+
+    always @(posedge sclk or posedge rst) begin
+        if (rst) begin
+            strobe_seen <= 1'b0;
+            good_seen   <= 1'b0;
+        end else begin
+            strobe_seen <= word_strobe;
+            good_seen   <= word_good;
+        end
+    end
+
+    wire count_zero = (count == 7'd0);
+    wire loss       = (state == E_LOCKED) && strobe_seen && !good_seen && bad_last;
+    wire measure    = order && (order_kind == ORDER_MEASURE);
+    wire hold_enter = side_hold && (state != E_HOLD);
+    wire resumed    = !side_hold && (state == E_HOLD);
+
+    // ALL TWELVE OFFSETS, FOUR PER CYCLE
+    // The mask is filled as the judgement starts and is not reset.
+    wire       mask_fill = (state == E_SETTLE) && count_zero;
+    wire [2:0] judging   = {3{state == E_JUDGE}} & {group_phase == 2'd2, group_phase == 2'd1, group_phase == 2'd0};
+    integer i;
+
+    always @(posedge sclk)
+        for (i = 0; i < 12; i = i + 1)
+            mask[i] <= mask_fill || (mask[i] && !(judging[i / 4] && !window_good[i % 4]));
+
+    // ORDER FIELDS
+    // DIRECTION changes with the order, while MOVE is low and a cycle before
+    // the first step, so either edge of MOVE sees it settled.
+    always @(posedge sclk or posedge rst) begin
+        if (rst) begin
+            offset          <= 4'd0;
+            delay_direction <= 1'b0;
+        end else if (order) begin
+            offset          <= order_offset;
+            delay_direction <= order_down;
+        end
+    end
+
+    // STEPS, FLUSH AND JUDGEMENT COUNT
+    always @(posedge sclk or posedge rst) begin
+        if (rst)
+            count <= 7'd0;
+        else if (measure)
+            count <= order_steps;
+        else if (state == E_SETTLE && count_zero)
+            count <= JUDGE_CYCLES - 7'd1;
+        else if (state == E_MOVE && !delay_move && count_zero)
+            count <= FLUSH_CYCLES - 7'd1;
+        else if (!count_zero && !delay_move &&
+                 (state == E_MOVE || state == E_SETTLE || state == E_JUDGE))
+            count <= count - 7'd1;
+    end
+
+    // DELAY LINE CONTROL
+    // A step is MOVE high for one cycle and low for one. LOADN is held for
+    // one cycle at a lane reset, so that the delay line and the search agree
+    // on tap 0.
+    always @(posedge sclk or posedge rst) begin
+        if (rst) begin
+            delay_loadn <= 1'b0;
+            delay_move  <= 1'b0;
+        end else begin
+            delay_loadn <= !lane_reset && (state != E_LOAD);
+            delay_move  <= !lane_reset && !side_hold && !order &&
+                           state == E_MOVE && !delay_move && !count_zero;
+        end
+    end
+
+    // ENGINE STATE
+    always @(posedge sclk or posedge rst) begin
+        if (rst) begin
+            state <= E_IDLE;
+        end else if (lane_reset || resumed || loss) begin
+            state <= E_IDLE;
+        end else if (hold_enter) begin
+            state <= E_HOLD;
+        end else if (order && !side_hold) begin
+            case (order_kind)
+                ORDER_IDLE:    state <= E_IDLE;
+                ORDER_MEASURE: state <= order_load ? E_LOAD : E_MOVE;
+                ORDER_LOCK:    state <= E_LOCKED;
+                default:       state <= E_WAIT;
+            endcase
+        end else begin
+            case (state)
+                E_LOAD:   state <= E_MOVE;
+                E_MOVE:   if (!delay_move && count_zero) state <= E_SETTLE;
+                E_SETTLE: if (count_zero) state <= E_JUDGE;
+                E_JUDGE:  if (count_zero) state <= E_WAIT;
+                default:  ;
+            endcase
+        end
+    end
+
+    // LOCK AND LOSS: TWO BAD WORDS IN A ROW
+    always @(posedge sclk or posedge rst) begin
+        if (rst) begin
+            locked   <= 1'b0;
+            lost     <= 1'b0;
+            bad_last <= 1'b0;
+        end else if (lane_reset) begin
+            locked   <= 1'b0;
+            lost     <= 1'b0;
+            bad_last <= 1'b0;
+        end else begin
+            if (order || hold_enter || loss)
+                locked <= order && !side_hold && (order_kind == ORDER_LOCK);
+            if (loss || (hold_enter && locked))
+                lost <= 1'b1;
+            else if (order && order_kind == ORDER_LOCK)
+                lost <= 1'b0;
+            if (order)
+                bad_last <= 1'b0;
+            else if (state == E_LOCKED && strobe_seen)
+                bad_last <= !good_seen;
+        end
+    end
+
+    // COMMANDS AND RETRAINS
+    // A command waits in its flag until the search answers it. An order
+    // clears only the flag it answers, so a command that arrives while
+    // another request is being served is kept. A start answers every flag.
+    // A lane held while it was busy retrains when the hold ends.
+    wire answered = order && !side_hold;
+
+    always @(posedge sclk or posedge rst) begin
+        if (rst) begin
+            pending_start   <= 1'b0;
+            pending_retrain <= 1'b0;
+            pending_clear   <= 1'b1;
+            resume          <= 1'b0;
+            retrain_toggle  <= 1'b0;
+        end else if (lane_reset) begin
+            pending_start   <= 1'b0;
+            pending_retrain <= 1'b0;
+            pending_clear   <= 1'b1;
+            resume          <= 1'b0;
+        end else begin
+            if (hold_enter)
+                resume <= (state != E_IDLE);
+            if (train_start)
+                pending_start <= 1'b1;
+            else if (answered && order_reason == 2'd3)
+                pending_start <= 1'b0;
+            if (train_retrain || loss || (resumed && resume))
+                pending_retrain <= 1'b1;
+            else if (answered && order_reason[1])
+                pending_retrain <= 1'b0;
+            if (answered && (order_reason == 2'd0 || order_reason == 2'd3))
+                pending_clear <= 1'b0;
+            if (train_retrain || loss || (resumed && resume))
+                retrain_toggle <= ~retrain_toggle;
+        end
+    end
+
+endmodule
+
+`default_nettype wire

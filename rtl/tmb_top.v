@@ -1,0 +1,574 @@
+// Top level of the trigger motherboard image.
+`default_nettype none
+
+module tmb_top (
+    // TTC, BANK 7
+    input  wire        ttc_clk_p,
+    input  wire        ttc_l1a_p,
+    input  wire        ttc_bc0_p,
+    input  wire        ttc_resync_p,
+
+    // CATHODE LANES, BANKS 7 AND 2
+    input  wire [31:0] lane_p,
+
+    // GEM CLUSTER BUS, BANK 6
+    input  wire        gem_clk,
+    /* verilator lint_off UNUSEDSIGNAL */
+    // The GEM receiver is not built.
+    input  wire [55:0] gem_data,
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    // TRIGGER PRIMITIVES, BANK 3
+    output wire [15:0] prim0_data,
+    output wire [15:0] prim1_data,
+    output wire        prim_clk,
+
+    // RGMII AND PHY MANAGEMENT, BANK 0
+    input  wire        phy_clk125,
+    input  wire        rgmii_rxc,
+    /* verilator lint_off UNUSEDSIGNAL */
+    // The Ethernet unit is not built.
+    input  wire        rgmii_rx_ctl,
+    input  wire [3:0]  rgmii_rxd,
+    /* verilator lint_on UNUSEDSIGNAL */
+    output wire        rgmii_txc,
+    output wire        rgmii_tx_ctl,
+    output wire [3:0]  rgmii_txd,
+    output wire        phy_mdc,
+    inout  wire        phy_mdio,
+    output wire        phy_reset_n,
+
+    // STATUS AND RESET, BANK 4
+    output wire [7:0]  led,
+    output wire [7:0]  test_point,
+    input  wire        board_reset_n,
+
+    // CONFIGURATION FLASH, BANK 8
+    output wire        flash_cs_n,
+    output wire        flash_mosi,
+    /* verilator lint_off UNUSEDSIGNAL */
+    // The flash interface is not built.
+    input  wire        flash_miso,
+    /* verilator lint_on UNUSEDSIGNAL */
+    output wire        flash_wp_n,
+    output wire        flash_hold_n
+);
+
+    // CLOCKS AND RESETS
+    wire clk40;
+    wire clk120;
+    wire eclk_left;
+    wire eclk_right;
+    wire sclk_left;
+    wire sclk_right;
+    wire tx125;
+    wire rst40;
+    wire rst120;
+    wire power_on_rst120;
+    wire sclk_left_rst;
+    wire sclk_right_rst;
+    wire tx125_rst;
+    /* verilator lint_off UNUSEDSIGNAL */
+    // Their units are not built: the GEM receiver and Ethernet receive.
+    wire gem_clk40;
+    wire gem_rst;
+    wire rx125;
+    wire rx125_rst;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire pll_left_lock;
+    wire pll_right_lock;
+    wire pll_gem_lock;
+    wire eclk_stop_left;
+    wire eclk_stop_right;
+    wire sclk_divider_reset_left;
+    wire sclk_divider_reset_right;
+
+    clock_reset clocks (
+        .ttc_clk                  (ttc_clk_p),
+        .gem_clk                  (gem_clk),
+        .phy_clk125               (phy_clk125),
+        .rgmii_rxc                (rgmii_rxc),
+        .board_reset_n            (board_reset_n),
+        .eclk_stop_left           (eclk_stop_left),
+        .eclk_stop_right          (eclk_stop_right),
+        .sclk_divider_reset_left  (sclk_divider_reset_left),
+        .sclk_divider_reset_right (sclk_divider_reset_right),
+        .clk40                    (clk40),
+        .clk120                   (clk120),
+        .eclk_left                (eclk_left),
+        .eclk_right               (eclk_right),
+        .sclk_left                (sclk_left),
+        .sclk_right               (sclk_right),
+        .gem_clk40                (gem_clk40),
+        .tx125                    (tx125),
+        .rx125                    (rx125),
+        .rst40                    (rst40),
+        .rst120                   (rst120),
+        .power_on_rst120          (power_on_rst120),
+        .sclk_left_rst            (sclk_left_rst),
+        .sclk_right_rst           (sclk_right_rst),
+        .gem_rst                  (gem_rst),
+        .tx125_rst                (tx125_rst),
+        .rx125_rst                (rx125_rst),
+        .pll_left_lock            (pll_left_lock),
+        .pll_right_lock           (pll_right_lock),
+        .pll_gem_lock             (pll_gem_lock)
+    );
+
+    // SETTINGS
+    wire [31:0] weights;
+    wire [3:0]  threshold;
+    wire [2:0]  stretch;
+    wire [1:0]  left_read_phase;
+    wire [1:0]  right_read_phase;
+    wire [1:0]  lane_crossing_offset;
+    wire [31:0] lane_mask;
+    wire [11:0] bx_offset;
+    wire [1:0]  ttc_phase;
+
+    // CROSSING TIMER
+    wire [1:0]  phase;
+    wire [11:0] bx;
+    wire        phase_locked;
+    wire        bc0;
+    wire        l1a;
+    wire        bx_settled;
+    /* verilator lint_off UNUSEDSIGNAL */
+    // Their readers, the event buffer and the clock monitor, are not built.
+    wire        resync;
+    wire        bx_valid;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    crossing_timer timer (
+        .clk40        (clk40),
+        .rst40        (rst40),
+        .clk120       (clk120),
+        .rst120       (rst120),
+        .ttc_l1a      (ttc_l1a_p),
+        .ttc_bc0      (ttc_bc0_p),
+        .ttc_resync   (ttc_resync_p),
+        .bx_offset    (bx_offset),
+        .ttc_phase    (ttc_phase),
+        .phase        (phase),
+        .bx           (bx),
+        .phase_locked (phase_locked),
+        .bx_valid     (bx_valid),
+        .bx_settled   (bx_settled),
+        .bc0          (bc0),
+        .l1a          (l1a),
+        .resync       (resync)
+    );
+
+    // HOST BUS
+    // The JTAG bridge is the only master until the Ethernet unit is built.
+    // A testbench can force its request nets.
+    wire        bus_valid;
+    wire        bus_write;
+    wire [17:0] bus_addr;
+    wire [31:0] bus_wdata;
+    wire        bus_ready;
+    wire [31:0] bus_rdata;
+    wire        bus_error;
+
+    jtag_bridge host_bridge (
+        .clk       (clk120),
+        .bus_valid (bus_valid),
+        .bus_write (bus_write),
+        .bus_addr  (bus_addr),
+        .bus_wdata (bus_wdata),
+        .bus_ready (bus_ready),
+        .bus_rdata (bus_rdata),
+        .bus_error (bus_error)
+    );
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    // The Ethernet register master is not built.
+    wire        ethernet_ready;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    wire        unit_write;
+    wire [17:0] unit_addr;
+    wire [31:0] unit_wdata;
+    wire        regs_valid;
+    wire        regs_ready;
+    wire [31:0] regs_rdata;
+    wire        regs_error;
+    wire        lane_bus_valid;
+    wire        lane_bus_ready;
+    wire [31:0] lane_bus_rdata;
+    wire        lane_bus_error;
+    wire        table_valid;
+    wire        table_ready;
+    wire [31:0] table_rdata;
+    wire        table_error;
+
+    bus_mux bus (
+        .clk            (clk120),
+        .rst            (rst120),
+        .ethernet_valid (1'b0),
+        .ethernet_write (1'b0),
+        .ethernet_addr  (18'd0),
+        .ethernet_wdata (32'd0),
+        .ethernet_ready (ethernet_ready),
+        .jtag_valid     (bus_valid),
+        .jtag_write     (bus_write),
+        .jtag_addr      (bus_addr),
+        .jtag_wdata     (bus_wdata),
+        .jtag_ready     (bus_ready),
+        .bus_rdata      (bus_rdata),
+        .bus_error      (bus_error),
+        .bus_write      (unit_write),
+        .bus_addr       (unit_addr),
+        .bus_wdata      (unit_wdata),
+        .regs_valid     (regs_valid),
+        .regs_ready     (regs_ready),
+        .regs_rdata     (regs_rdata),
+        .regs_error     (regs_error),
+        .lane_valid     (lane_bus_valid),
+        .lane_ready     (lane_bus_ready),
+        .lane_rdata     (lane_bus_rdata),
+        .lane_error     (lane_bus_error),
+        .table_valid    (table_valid),
+        .table_ready    (table_ready),
+        .table_rdata    (table_rdata),
+        .table_error    (table_error)
+    );
+
+    // REGISTERS
+    wire [31:0] lane_locked;
+
+    control_regs registers (
+        .clk                  (clk120),
+        .rst                  (power_on_rst120),
+        .bus_valid            (regs_valid),
+        .bus_write            (unit_write),
+        .bus_addr             (unit_addr),
+        .bus_wdata            (unit_wdata),
+        .bus_ready            (regs_ready),
+        .bus_rdata            (regs_rdata),
+        .bus_error            (regs_error),
+        .lane_locked          (lane_locked),
+        .weights              (weights),
+        .threshold            (threshold),
+        .stretch              (stretch),
+        .left_read_phase      (left_read_phase),
+        .right_read_phase     (right_read_phase),
+        .lane_crossing_offset (lane_crossing_offset),
+        .lane_mask            (lane_mask),
+        .bx_offset            (bx_offset),
+        .ttc_phase            (ttc_phase)
+    );
+
+    // LANES
+    wire         lanes_valid;
+    wire [383:0] lane_words;
+    wire [31:0]  lane_used;
+    wire [31:0]  slot_used;
+    /* verilator lint_off UNUSEDSIGNAL */
+    // Their reader, the clock monitor, is not built.
+    wire [1:0]   sides_ready;
+    wire [31:0]  sclk_restarts;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    lane_frontend lanes (
+        .lane_p                   (lane_p),
+        .eclk_left                (eclk_left),
+        .eclk_right               (eclk_right),
+        .sclk_left                (sclk_left),
+        .sclk_right               (sclk_right),
+        .sclk_left_rst            (sclk_left_rst),
+        .sclk_right_rst           (sclk_right_rst),
+        .eclk_stop_left           (eclk_stop_left),
+        .eclk_stop_right          (eclk_stop_right),
+        .sclk_divider_reset_left  (sclk_divider_reset_left),
+        .sclk_divider_reset_right (sclk_divider_reset_right),
+        .clk120                   (clk120),
+        .rst120                   (rst120),
+        .phase                    (phase),
+        .bx                       (bx),
+        .left_read_phase          (left_read_phase),
+        .right_read_phase         (right_read_phase),
+        .lane_crossing_offset     (lane_crossing_offset),
+        .lane_mask                (lane_mask),
+        .bus_valid                (lane_bus_valid),
+        .bus_write                (unit_write),
+        .bus_addr                 (unit_addr),
+        .bus_wdata                (unit_wdata),
+        .bus_ready                (lane_bus_ready),
+        .bus_rdata                (lane_bus_rdata),
+        .bus_error                (lane_bus_error),
+        .lanes_valid              (lanes_valid),
+        .lane_words               (lane_words),
+        .lane_used                (slot_used),
+        .lane_locked              (lane_locked),
+        .sides_ready              (sides_ready),
+        .sclk_restarts            (sclk_restarts)
+    );
+
+    // No lane word is used until bx has been set by a BC0 since rst120, so
+    // every hit enters the image at the fixed latency.
+    assign lane_used = slot_used & {32{bx_settled}};
+
+    // GEM RECEIVER
+    // Not built. Both GEM layers stay empty in the image.
+    wire [255:0] gem_layers = 256'd0;
+
+    // TRIGGER PATH
+    wire          image_valid;
+    wire [1023:0] image;
+
+    triad_image image_builder (
+        .clk         (clk120),
+        .rst         (rst120),
+        .lanes_valid (lanes_valid),
+        .lane_words  (lane_words),
+        .lane_used   (lane_used),
+        .gem_layers  (gem_layers),
+        .stretch     (stretch),
+        .image_valid (image_valid),
+        .image       (image)
+    );
+
+    // SETTINGS OF THE CROSSING
+    // Weights, threshold and stretch are copied in the lanes_valid cycle, in
+    // which the triad decoder also takes its stretch, so a write never splits
+    // a crossing. The pattern array takes the weights with image_valid,
+    // candidate_select takes the threshold with key_valid of slice 0 and the
+    // dead time with slice_valid of slice 2 (the merge). The two delay lines
+    // are derived from those latencies, which must be updated whenever
+    // pattern_array or candidate_select is retimed.
+    localparam integer ARRAY_LATENCY   = 5;    // image_valid to key_valid of slice 0
+    localparam integer MERGE_LATENCY   = 5;    // key_valid of slice 0 to the merge
+    localparam integer THRESHOLD_DELAY = ARRAY_LATENCY;
+    localparam integer STRETCH_DELAY   = ARRAY_LATENCY + MERGE_LATENCY;
+
+    // register file reset values
+    localparam [31:0] WEIGHTS_RESET   = 32'h11111111;
+    localparam [3:0]  THRESHOLD_RESET = 4'd5;
+    localparam [2:0]  STRETCH_RESET   = 3'd3;
+
+    reg [31:0] crossing_weights;
+    reg [3:0]  crossing_threshold;
+    reg [2:0]  crossing_stretch;
+
+    always @(posedge clk120 or posedge rst120) begin
+        if (rst120) begin
+            crossing_weights   <= WEIGHTS_RESET;
+            crossing_threshold <= THRESHOLD_RESET;
+            crossing_stretch   <= STRETCH_RESET;
+        end else if (lanes_valid) begin
+            crossing_weights   <= weights;
+            crossing_threshold <= threshold;
+            crossing_stretch   <= stretch;
+        end
+    end
+
+    reg [4*THRESHOLD_DELAY-1:0] threshold_line;
+    reg [3*STRETCH_DELAY-1:0]   stretch_line;
+
+    always @(posedge clk120 or posedge rst120) begin
+        if (rst120) begin
+            threshold_line <= {THRESHOLD_DELAY{THRESHOLD_RESET}};
+            stretch_line   <= {STRETCH_DELAY{STRETCH_RESET}};
+        end else begin
+            threshold_line <= {threshold_line[4*THRESHOLD_DELAY-5:0], crossing_threshold};
+            stretch_line   <= {stretch_line[3*STRETCH_DELAY-4:0], crossing_stretch};
+        end
+    end
+
+    wire [3:0] select_threshold = threshold_line[4*THRESHOLD_DELAY-1 -: 4];
+    wire [2:0] select_stretch   = stretch_line[3*STRETCH_DELAY-1 -: 3];
+
+    wire           key_valid;
+    wire [1:0]     key_slice;
+    wire [43*11-1:0] key_rank;
+    wire [43*5-1:0]  key_template;
+
+    pattern_array patterns (
+        .clk          (clk120),
+        .image_valid  (image_valid),
+        .image        (image),
+        .weights      (crossing_weights),
+        .key_valid    (key_valid),
+        .key_slice    (key_slice),
+        .key_rank     (key_rank),
+        .key_template (key_template)
+    );
+
+    wire        winners_valid;
+    wire [1:0]  winner_found;
+    wire [13:0] winner_key;
+    wire [9:0]  winner_template;
+    wire [21:0] winner_rank;
+    wire [5:0]  winner_source;
+    wire        slice_valid;
+    wire [1:0]  slice_index;
+    wire [13:0] slice_key;
+    wire [9:0]  slice_template;
+
+    candidate_select selection (
+        .clk             (clk120),
+        .rst             (rst120),
+        .key_valid       (key_valid),
+        .key_slice       (key_slice),
+        .key_rank        (key_rank),
+        .key_template    (key_template),
+        .threshold       (select_threshold),
+        .stretch         (select_stretch),
+        .winners_valid   (winners_valid),
+        .winner_found    (winner_found),
+        .winner_key      (winner_key),
+        .winner_template (winner_template),
+        .winner_rank     (winner_rank),
+        .winner_source   (winner_source),
+        .slice_valid     (slice_valid),
+        .slice_index     (slice_index),
+        .slice_key       (slice_key),
+        .slice_template  (slice_template)
+    );
+
+`ifndef SYNTHESIS
+    // SCHEDULE CHECK
+    // Simulation stops when the units no longer take their settings in the
+    // cycles that the delay lines assume.
+    reg [STRETCH_DELAY-1:0] valid_line;
+    reg [3:0]               quiet_cycles;
+
+    always @(posedge clk120 or posedge rst120) begin
+        if (rst120) begin
+            valid_line   <= {STRETCH_DELAY{1'b0}};
+            quiet_cycles <= 4'd0;
+        end else begin
+            valid_line <= {valid_line[STRETCH_DELAY-2:0], image_valid};
+            if (quiet_cycles != 4'hf)
+                quiet_cycles <= quiet_cycles + 4'd1;
+        end
+    end
+
+    wire threshold_taken = key_valid && key_slice == 2'd0;
+    wire stretch_taken   = slice_valid && slice_index == 2'd2;
+
+    always @(posedge clk120) begin
+        if (quiet_cycles == 4'hf && (threshold_taken != valid_line[THRESHOLD_DELAY-1] ||
+                                     stretch_taken != valid_line[STRETCH_DELAY-1])) begin
+            $display("%m: settings delay lines no longer match the schedule at %t", $time);
+            $stop;
+        end
+    end
+`endif
+
+    wire        prim_valid;
+    wire [31:0] prim0;
+    wire [31:0] prim1;
+
+    lookup tables (
+        .clk             (clk120),
+        .rst             (rst120),
+        .image_valid     (image_valid),
+        .image           (image),
+        .slice_valid     (slice_valid),
+        .slice_index     (slice_index),
+        .slice_key       (slice_key),
+        .slice_template  (slice_template),
+        .winners_valid   (winners_valid),
+        .winner_found    (winner_found),
+        .winner_key      (winner_key),
+        .winner_template (winner_template),
+        .winner_rank     (winner_rank),
+        .winner_source   (winner_source),
+        .bus_valid       (table_valid),
+        .bus_write       (unit_write),
+        .bus_addr        (unit_addr),
+        .bus_wdata       (unit_wdata),
+        .bus_ready       (table_ready),
+        .bus_rdata       (table_rdata),
+        .bus_error       (table_error),
+        .prim_valid      (prim_valid),
+        .prim0           (prim0),
+        .prim1           (prim1)
+    );
+
+    primitive_out output_stage (
+        .clk        (clk120),
+        .rst        (rst120),
+        .prim_valid (prim_valid),
+        .prim0      (prim0),
+        .prim1      (prim1),
+        .prim0_data (prim0_data),
+        .prim1_data (prim1_data),
+        .prim_clk   (prim_clk)
+    );
+
+    // ETHERNET
+    // Not built. The PHY is held in reset, the transmit pins are idle and
+    // the transmit clock runs, so the pins can be checked on the board.
+    ODDRX1F tx_clock_out (
+        .SCLK (tx125),
+        .RST  (tx125_rst),
+        .D0   (1'b1),
+        .D1   (1'b0),
+        .Q    (rgmii_txc)
+    );
+
+    assign rgmii_tx_ctl = 1'b0;
+    assign rgmii_txd    = 4'd0;
+    assign phy_reset_n  = 1'b0;
+    assign phy_mdc      = 1'b0;
+    assign phy_mdio     = 1'bz;
+
+    // CONFIGURATION FLASH
+    // Not built. The flash is deselected and its clock held low.
+    USRMCLK flash_clock (
+        .USRMCLKI  (1'b0),
+        .USRMCLKTS (1'b0)
+    );
+
+    assign flash_cs_n   = 1'b1;
+    assign flash_mosi   = 1'b0;
+    assign flash_wp_n   = 1'b1;
+    assign flash_hold_n = 1'b1;
+
+    // STATUS LEDS
+    // A heartbeat toggles every 4,096 orbits, about 0.37 s, while the
+    // crossing number runs.
+    reg [11:0] orbit_count;
+    reg        heartbeat;
+
+    always @(posedge clk120 or posedge rst120) begin
+        if (rst120) begin
+            orbit_count <= 12'd0;
+            heartbeat   <= 1'b0;
+        end else if (phase == 2'd0 && bx == 12'd0) begin
+            orbit_count <= orbit_count + 12'd1;
+            if (orbit_count == 12'hfff)
+                heartbeat <= ~heartbeat;
+        end
+    end
+
+    assign led[0] = pll_left_lock;
+    assign led[1] = pll_right_lock;
+    assign led[2] = pll_gem_lock;
+    assign led[3] = &lane_locked[15:0];
+    assign led[4] = &lane_locked[31:16];
+    assign led[5] = phase_locked;
+    assign led[6] = heartbeat;
+    assign led[7] = 1'b0;
+
+    // TEST POINTS
+    reg [7:0] probes;
+
+    always @(posedge clk120) begin
+        probes[1:0] <= phase;
+        probes[2]   <= (phase == 2'd0) && (bx == 12'd0);
+        probes[3]   <= bc0;
+        probes[4]   <= l1a;
+        probes[5]   <= image_valid;
+        probes[6]   <= prim_valid;
+        probes[7]   <= lanes_valid;
+    end
+
+    assign test_point = probes;
+
+endmodule
+
+`default_nettype wire

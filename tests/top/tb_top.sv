@@ -1,0 +1,1024 @@
+`timescale 1ps/1ps
+
+// Waits on the design end the run with a message instead of hanging.
+`define WAIT_OR_ABORT(condition, crossings, message) \
+    fork \
+        wait (condition); \
+        begin wait_crossings(crossings); tb_abort(message); end \
+    join_any \
+    disable fork;
+
+module tb_top;
+
+    // MODEL AND SCOREBOARD
+    import "DPI-C" function void tb_init(input string name, input int seed);
+    import "DPI-C" function real tb_crossing_ps();
+    import "DPI-C" function real tb_bit_ps();
+    import "DPI-C" function void tb_set_phase(input real ps);
+    import "DPI-C" function void tb_set_drift(input real ps);
+    import "DPI-C" function void tb_set_orbit_zero(input longint crossing);
+    import "DPI-C" function int tb_is_orbit_start(input longint crossing);
+    import "DPI-C" function real tb_word_start(input longint crossing, input int lane);
+    import "DPI-C" function int tb_word(input longint crossing, input int lane);
+    import "DPI-C" function void tb_set_mode(input int mode);
+    import "DPI-C" function void tb_add_track(input longint start, input int key, input int template_index,
+                                              input int late_mask, input string label);
+    import "DPI-C" function void tb_add_pair_track(input longint start, input int key, input int template_index,
+                                                   input string label);
+    import "DPI-C" function void tb_add_hit(input longint start, input int layer, input int half_strip);
+    import "DPI-C" function void tb_add_fault(input int lane, input longint first, input longint last, input int kind);
+    import "DPI-C" function void tb_forbid_keys(input int low, input int high, input longint first, input longint last);
+    import "DPI-C" function void tb_mark_lost_next(input int mask);
+    import "DPI-C" function longint tb_last_lanes_valid();
+    import "DPI-C" function void tb_lanes_valid(input real time_ps, input bit [383:0] words, input int used);
+    import "DPI-C" function void tb_bus_write(input int address, input int data);
+    import "DPI-C" function void tb_primitive(input real first_half_ps, input int first, input int second);
+    import "DPI-C" function void tb_start_calibration(input longint start, input int key);
+    import "DPI-C" function real tb_calibration_latency();
+    import "DPI-C" function real tb_calibration_output_delay();
+    import "DPI-C" function void tb_set_output_delay(input real ps);
+    import "DPI-C" function void tb_remap();
+    import "DPI-C" function int tb_mapped();
+    import "DPI-C" function void tb_model_on(input int on);
+    import "DPI-C" function void tb_check_tracks_seen();
+    import "DPI-C" function real tb_latency_early();
+    import "DPI-C" function real tb_latency_late();
+    import "DPI-C" function int tb_retrain_count();
+    import "DPI-C" function int tb_lane_uncertain(input int lane);
+    import "DPI-C" function longint tb_compared();
+    import "DPI-C" function int tb_check(input int ok, input string message);
+    import "DPI-C" function void tb_note(input string message);
+    import "DPI-C" function void tb_abort(input string message);
+    import "DPI-C" function int tb_finish();
+
+    localparam int QUIET   = 0;
+    localparam int TRAFFIC = 1;
+    localparam int MARKERS = 2;
+
+    localparam int BAD_WORD  = 1;
+    localparam int SILENT    = 2;
+
+    localparam int EARLIEST = 5;    // lane with no skew
+    localparam int LATEST   = 26;   // lane at the skew limit
+
+    // PINS
+    reg         ttc_clk = 1'b0;
+    reg         ttc_l1a = 1'b0;
+    reg         ttc_bc0 = 1'b0;
+    reg         ttc_resync = 1'b0;
+    reg  [31:0] lane = 32'd0;
+    reg         gem_clk = 1'b0;
+    reg  [55:0] gem_data = 56'd0;
+    reg         phy_clk125 = 1'b0;
+    reg         rgmii_rxc = 1'b0;
+    reg         board_reset_n = 1'b0;
+    wire [15:0] prim0_data;
+    wire [15:0] prim1_data;
+    wire        prim_clk;
+    wire        rgmii_txc;
+    wire        rgmii_tx_ctl;
+    wire [3:0]  rgmii_txd;
+    wire        phy_mdc;
+    wire        phy_mdio;
+    wire        phy_reset_n;
+    wire [7:0]  led;
+    wire [7:0]  test_point;
+    wire        flash_cs_n;
+    wire        flash_mosi;
+    wire        flash_wp_n;
+    wire        flash_hold_n;
+
+    tmb_top dut (
+        .ttc_clk_p     (ttc_clk),
+        .ttc_l1a_p     (ttc_l1a),
+        .ttc_bc0_p     (ttc_bc0),
+        .ttc_resync_p  (ttc_resync),
+        .lane_p        (lane),
+        .gem_clk       (gem_clk),
+        .gem_data      (gem_data),
+        .prim0_data    (prim0_data),
+        .prim1_data    (prim1_data),
+        .prim_clk      (prim_clk),
+        .phy_clk125    (phy_clk125),
+        .rgmii_rxc     (rgmii_rxc),
+        .rgmii_rx_ctl  (1'b0),
+        .rgmii_rxd     (4'd0),
+        .rgmii_txc     (rgmii_txc),
+        .rgmii_tx_ctl  (rgmii_tx_ctl),
+        .rgmii_txd     (rgmii_txd),
+        .phy_mdc       (phy_mdc),
+        .phy_mdio      (phy_mdio),
+        .phy_reset_n   (phy_reset_n),
+        .led           (led),
+        .test_point    (test_point),
+        .board_reset_n (board_reset_n),
+        .flash_cs_n    (flash_cs_n),
+        .flash_mosi    (flash_mosi),
+        .flash_miso    (1'b0),
+        .flash_wp_n    (flash_wp_n),
+        .flash_hold_n  (flash_hold_n)
+    );
+
+    pullup (phy_mdio);
+
+    string name;
+    int    seed = 1;
+    int    long_run = 0;
+    real   crossing;
+    real   bit_time;
+    bit    machine_clock_on = 1'b1;
+    bit    started = 1'b0;
+
+    function automatic longint now_crossing();
+        return longint'($realtime / crossing - 0.5);
+    endfunction
+
+    task automatic wait_crossings(input int count);
+        #(count * crossing);
+    endtask
+
+    // MACHINE CLOCK AND TTC
+    // Edges are placed at absolute times so that rounding never accumulates.
+    // A stopped clock keeps its schedule and comes back in phase.
+    initial begin : machine_clock
+        longint edge_index;
+        real at;
+        wait (started);
+        edge_index = 0;
+        forever begin
+            at = edge_index * crossing / 2.0;
+            if (at > $realtime)
+                #(at - $realtime);
+            ttc_clk = machine_clock_on && edge_index % 2 == 0;
+            edge_index++;
+        end
+    end
+
+    // BC0 is a level for one crossing, changing 2 ns after the clock edge.
+    initial begin : ttc_levels
+        longint n;
+        real at;
+        wait (started);
+        n = 0;
+        forever begin
+            at = n * crossing + 2000.0;
+            if (at > $realtime)
+                #(at - $realtime);
+            ttc_bc0 = tb_is_orbit_start(n) != 0;
+            n++;
+        end
+    end
+
+    // The GEM board forwards its own copy of the crossing clock, and the PHY
+    // clocks run off their nominal 125 MHz.
+    initial begin : gem_clock
+        wait (started);
+        #7000;
+        forever #(crossing / 2.0) gem_clk = ~gem_clk;
+    end
+
+    initial begin : phy_clocks
+        fork
+            forever #(4000.0 * (1.0 - 80.0e-6)) phy_clk125 = ~phy_clk125;
+            forever #(4000.0 * (1.0 + 60.0e-6)) rgmii_rxc = ~rgmii_rxc;
+        join
+    end
+
+    // LANES
+    // Each lane sends word n from its own start time, bit 11 first.
+    for (genvar l = 0; l < 32; l++) begin : lane_driver
+        initial begin : serialize
+            longint n;
+            int     value;
+            real    start;
+            real    at;
+            wait (started);
+            n = 0;
+            forever begin
+                start = tb_word_start(n, l);
+                value = tb_word(n, l);
+                for (int b = 11; b >= 0; b--) begin
+                    at = start + (11 - b) * bit_time;
+                    if (at > $realtime)
+                        #(at - $realtime);
+                    lane[l] = value[12] ? 1'b0 : value[b];
+                end
+                n++;
+            end
+        end
+    end
+
+    // OUTPUT PINS
+    // The pins are judged on their settled values 1 ps after each event,
+    // because the ODDRX1F model passes its old value for zero time at every
+    // clock edge. Each half is taken on its prim_clk edge, and the pin timing
+    // is checked against the specification's 4.17 ns setup and 8.33 ns hold.
+    real  half_cycle;
+    real  last_clock_edge = -1.0e9;
+    real  last_data_change = -1.0e9;
+    real  rise_time;
+    reg        settled_clock = 1'b0;
+    reg [15:0] settled0 = 16'd0;
+    reg [15:0] settled1 = 16'd0;
+    reg [15:0] first_half0;
+    reg [15:0] first_half1;
+    longint setup_errors = 0;
+    longint hold_errors = 0;
+
+    always @(prim_clk or prim0_data or prim1_data) begin
+        real at;
+        #1;
+        at = $realtime - 1.0;
+        if (prim0_data != settled0 || prim1_data != settled1) begin
+            if (at - last_clock_edge < 2.0 * half_cycle - 150.0 && !dut.rst120) begin
+                hold_errors++;
+                if (hold_errors <= 3)
+                    void'(tb_check(0, $sformatf("output data changed %.0f ps after a prim_clk edge", at - last_clock_edge)));
+            end
+            last_data_change = at;
+            settled0 = prim0_data;
+            settled1 = prim1_data;
+        end
+        if (prim_clk != settled_clock) begin
+            settled_clock = prim_clk;
+            if (at - last_data_change < half_cycle - 150.0 && !dut.rst120) begin
+                setup_errors++;
+                if (setup_errors <= 3)
+                    void'(tb_check(0, $sformatf("prim_clk edge %.0f ps after an output data change", at - last_data_change)));
+            end
+            last_clock_edge = at;
+            if (prim_clk) begin
+                rise_time = at;
+                first_half0 = prim0_data;
+                first_half1 = prim1_data;
+            end else if (!dut.rst120) begin
+                tb_primitive(rise_time - half_cycle, {first_half0, prim0_data}, {first_half1, prim1_data});
+            end
+        end
+    end
+
+    // CORE MONITOR
+    // Sampled mid-cycle. A write answered in a lanes_valid cycle applies to
+    // the next crossing, so lanes_valid is reported first.
+    real    cycle_start;
+    longint output_pin_errors = 0;
+    longint reset_answers = 0;
+    longint used_before_bc0 = 0;
+    real    setting_written = -1.0;
+    int     setting_address;
+    bit     bc0_since_reset = 1'b0;
+
+    always @(posedge dut.rst120) begin
+        bc0_since_reset = 1'b0;
+        tb_remap();
+    end
+
+    always @(posedge ttc_bc0)
+        if (!dut.rst120)
+            bc0_since_reset = 1'b1;
+
+    always @(posedge dut.clk120)
+        cycle_start = $realtime;
+
+    always @(negedge dut.clk120) begin
+        if (dut.lanes_valid && !dut.rst120)
+            tb_lanes_valid(cycle_start, dut.lane_words, dut.lane_used);
+        if (dut.lanes_valid && dut.lane_used != 32'd0 && !bc0_since_reset)
+            used_before_bc0++;
+        if (dut.lanes_valid && setting_written >= 0.0) begin
+            tb_note($sformatf("write to %03x answered %0d cycles before the next lanes_valid", setting_address,
+                              int'(($realtime - setting_written) / (crossing / 3.0))));
+            setting_written = -1.0;
+        end
+        if (dut.bus_ready && dut.bus_valid && dut.bus_write && !dut.bus_error) begin
+            tb_bus_write(32'(dut.bus_addr), dut.bus_wdata);
+            if (dut.bus_addr == 18'h013) begin
+                setting_written = $realtime;
+                setting_address = 32'(dut.bus_addr);
+            end
+        end
+        if (dut.rst120 && (prim0_data != 16'd0 || prim1_data != 16'd0 || prim_clk))
+            output_pin_errors++;
+        if (dut.rst120 && dut.bus_ready && !dut.bus_error)
+            reset_answers++;
+    end
+
+    // HOST BUS
+    // Ethernet is not built, so the host requests are forced onto the
+    // internal bus. Requests change just after a rising edge and answers
+    // are taken mid-cycle.
+    task automatic bus_request(input bit write, input int address, input int data);
+        force dut.bus_valid = 1'b1;
+        force dut.bus_write = write;
+        force dut.bus_addr = address[17:0];
+        force dut.bus_wdata = data;
+    endtask
+
+    task automatic bus_answer(output int rdata, output bit error, input int limit);
+        int waited;
+        waited = 0;
+        do begin
+            @(negedge dut.clk120);
+            waited++;
+        end while (!dut.bus_ready && waited < limit);
+        rdata = dut.bus_rdata;
+        error = dut.bus_error;
+        if (!dut.bus_ready) begin
+            error = 1'b1;
+            void'(tb_check(0, $sformatf("bus access to %05x got no bus_ready in %0d cycles", dut.bus_addr, limit)));
+        end
+        @(posedge dut.clk120);
+        #100;
+        force dut.bus_valid = 1'b0;
+    endtask
+
+    task automatic bus_access(input bit write, input int address, input int data, output int rdata,
+                              output bit error);
+        @(posedge dut.clk120);
+        #100;
+        bus_request(write, address, data);
+        bus_answer(rdata, error, 400);
+    endtask
+
+    task automatic write_register(input int address, input int data);
+        int  rdata;
+        bit  error;
+        bus_access(1'b1, address, data, rdata, error);
+        void'(tb_check(!error, $sformatf("write of %08x to %05x answered with bus_error", data, address)));
+    endtask
+
+    task automatic read_register(input int address, output int data);
+        bit error;
+        bus_access(1'b0, address, 0, data, error);
+        void'(tb_check(!error, $sformatf("read of %05x answered with bus_error", address)));
+    endtask
+
+    // LANE REGISTERS
+    // The lane window is used at the addresses of the register map. A word
+    // that answers there with bus_error is a failure, and the access is then
+    // repeated 0x20 words higher, where the lane unit decodes it today, so
+    // that the rest of the case still runs.
+    bit lane_map_failed[int];
+
+    task automatic lane_access(input bit write, input int address, input int data, output int rdata,
+                               output bit error);
+        bus_access(write, address, data, rdata, error);
+        if (error) begin
+            if (!lane_map_failed.exists(address)) begin
+                lane_map_failed[address] = 1'b1;
+                void'(tb_check(0, $sformatf("lane register %03x answers with bus_error", address)));
+            end
+            bus_access(write, address + 32'h20, data, rdata, error);
+        end
+    endtask
+
+    task automatic lane_read(input int address, output int data);
+        bit error;
+        lane_access(1'b0, address, 0, data, error);
+        void'(tb_check(!error, $sformatf("lane register %03x unreadable", address)));
+    endtask
+
+    task automatic lane_write(input int address, input int data, output bit error);
+        int rdata;
+        lane_access(1'b1, address, data, rdata, error);
+    endtask
+
+    // BRING-UP
+    int read_setting;     // register 0x012 as chosen by the host procedure
+
+    task automatic power_on_reset();
+        board_reset_n = 1'b0;
+        wait_crossings(40);
+        board_reset_n = 1'b1;
+    endtask
+
+    // After power-on the host starts a full training of every lane once the
+    // PLLs are locked, repeating the command while the sides are still finding
+    // their phase. After other resets the lanes must retrain by themselves
+    // within the specification's 1,000 crossings; if they do not, that is a
+    // failure, and the host starts them so that the rest of the case runs.
+    task automatic start_training(input int lanes, inout int waited, input int limit);
+        bit error;
+        error = 1'b1;
+        while (error && waited < limit) begin
+            wait_crossings(10);
+            waited += 10;
+            lane_write(32'h102, lanes, error);
+        end
+    endtask
+
+    task automatic wait_for_lanes(input int limit, input string label, input bit start);
+        int locked;
+        int waited;
+        wait_crossings(20);
+        waited = 20;
+        while (!(led[0] && led[1]) && waited < limit) begin
+            wait_crossings(10);
+            waited += 10;
+        end
+        if (start)
+            start_training(-1, waited, limit);
+        locked = 0;
+        while (waited < limit) begin
+            read_register(32'h014, locked);
+            if (locked == -1)
+                break;
+            if (!start && waited >= 1000) begin
+                void'(tb_check(0, $sformatf("%s: lanes locked %08x after 1,000 crossings without a training start",
+                                            label, locked)));
+                start_training(~locked, waited, limit);
+                start = 1'b1;
+            end
+            wait_crossings(10);
+            waited += 10;
+        end
+        if (locked != -1) begin
+            int    lost;
+            int    training;
+            int    status;
+            string text;
+            lane_read(32'h100, lost);
+            lane_read(32'h101, training);
+            text = "";
+            for (int l = 0; l < 32; l++)
+                if (!locked[l]) begin
+                    lane_read(32'h160 + l, status);
+                    text = {text, $sformatf(" %0d:%08x", l, status)};
+                end
+            tb_abort($sformatf("%s: lanes locked %08x after %0d crossings, leds %02x, lost %08x, training %08x, status of the others%s",
+                               label, locked, limit, led, lost, training, text));
+        end
+        tb_note($sformatf("%s: all 32 lanes locked within %0d crossings", label, waited));
+    endtask
+
+    // BC0 must stay on the same crossing modulo 4, as a real orbit of 3,564
+    // crossings would place it, so the next one is put 8 to 11 crossings ahead.
+    longint bc0_anchor = 0;
+
+    task automatic send_bc0();
+        longint next;
+        next = now_crossing() + 8;
+        next += ((bc0_anchor - next) % 4 + 4) % 4;
+        tb_set_orbit_zero(next);
+        wait_crossings(int'(next - now_crossing()) + 3);
+    endtask
+
+    // Each side reads one phase after its latest lane write. When the reads
+    // of the two sides fall in different crossings, both go to the later one.
+    function automatic int latest_phase(input int phases);
+        bit [2:0] seen;
+        seen = 3'd0;
+        for (int l = 0; l < 16; l++)
+            seen[(phases >> (2 * l)) & 3] = 1'b1;
+        if (seen[2] && seen[0])
+            return 3;
+        if (seen[2])
+            return 2;
+        if (seen[1])
+            return 1;
+        return 0;
+    endfunction
+
+    task automatic set_read_phases(output int left, output int right);
+        int phases_left;
+        int phases_right;
+        int left_cycle;
+        int right_cycle;
+        lane_read(32'h103, phases_left);
+        lane_read(32'h104, phases_right);
+        left_cycle = latest_phase(phases_left) + 1;
+        right_cycle = latest_phase(phases_right) + 1;
+        if (left_cycle >= 3 || right_cycle >= 3) begin
+            if (left_cycle < 3)
+                left_cycle = 3;
+            if (right_cycle < 3)
+                right_cycle = 3;
+        end
+        left = left_cycle % 3;
+        right = right_cycle % 3;
+        tb_note($sformatf("lane write phases %08x %08x, read phases %0d and %0d", phases_left, phases_right, left,
+                          right));
+    endtask
+
+    task automatic map_lanes_valid(input bit required);
+        int waited;
+        tb_remap();
+        tb_set_mode(MARKERS);
+        waited = 0;
+        while (!tb_mapped() && waited < 60) begin
+            wait_crossings(1);
+            waited++;
+        end
+        tb_set_mode(QUIET);
+        if (!tb_mapped() && required)
+            tb_abort("lanes_valid could not be matched to a sent crossing");
+        wait_crossings(20);
+    endtask
+
+    // One isolated straight track on the earliest lane; returns its latency.
+    task automatic calibration_track(output real latency, output real delay);
+        longint start;
+        start = now_crossing() + 4;
+        tb_start_calibration(start, 4 * EARLIEST + 1);
+        wait_crossings(30);
+        latency = tb_calibration_latency();
+        delay = tb_calibration_output_delay();
+    endtask
+
+    // The host tries each lane crossing offset and keeps the one with the
+    // shortest latency, which reads every word in the crossing it arrives.
+    task automatic calibrate();
+        int  left;
+        int  right;
+        int  best;
+        real best_latency;
+        real best_delay;
+        real latency;
+        real delay;
+        set_read_phases(left, right);
+        best = -1;
+        best_latency = 1.0e12;
+        best_delay = -1.0;
+        for (int offset = 0; offset < 4; offset++) begin
+            write_register(32'h012, left | (right << 2) | (offset << 4));
+            map_lanes_valid(1'b0);
+            if (!tb_mapped()) begin
+                tb_note($sformatf("lane crossing offset %0d: no lane word used", offset));
+                continue;
+            end
+            calibration_track(latency, delay);
+            tb_note($sformatf("lane crossing offset %0d: calibration latency %.1f ns", offset, latency / 1000.0));
+            if (latency > 0 && latency < best_latency) begin
+                best = offset;
+                best_latency = latency;
+                best_delay = delay;
+            end
+        end
+        if (best < 0)
+            tb_abort("no lane crossing offset gave a primitive");
+        read_setting = left | (right << 2) | (best << 4);
+        write_register(32'h012, read_setting);
+        tb_set_output_delay(best_delay);
+        tb_note($sformatf("offset %0d chosen, first half at the pins %.2f ns (%.2f cycles) after lanes_valid", best,
+                          best_delay / 1000.0, best_delay / (crossing / 3.0)));
+        map_lanes_valid(1'b1);
+    endtask
+
+    task automatic bring_up(input string label);
+        power_on_reset();
+        wait_for_lanes(3000, label, 1'b1);
+        send_bc0();
+        calibrate();
+    endtask
+
+    task automatic start_model();
+        tb_set_mode(QUIET);
+        wait_crossings(12);
+        tb_model_on(1);
+        wait_crossings(4);
+    endtask
+
+    task automatic stop_model();
+        tb_set_mode(QUIET);
+        wait_crossings(30);
+        tb_model_on(0);
+    endtask
+
+    // DIRECTED TRACKS
+    task automatic edge_tracks(output longint last);
+        int keys[12] = '{0, 1, 41, 42, 43, 44, 84, 85, 86, 87, 126, 127};
+        longint start;
+        start = now_crossing() + 4;
+        foreach (keys[i]) begin
+            tb_add_track(start, keys[i], 0, 0, $sformatf("straight track at %0d", keys[i]));
+            tb_add_track(start + 12, keys[i], 3 + (i % 2), 0, $sformatf("bent track at %0d", keys[i]));
+            start += 24;
+        end
+        last = start;
+    endtask
+
+    task automatic neighbour_tracks(output longint last);
+        longint start;
+        start = now_crossing() + 4;
+        // equal ranks at 39 40 41 from one track on the slice edge
+        tb_add_track(start, 40, 0, 0, "track on keys 39 to 41");
+        tb_add_track(start + 12, 85, 0, 0, "track on keys 84 to 86");
+        // two tracks three keys apart, and two on one lane
+        tb_add_pair_track(start + 24, 60, 0, "first of a close pair");
+        tb_add_pair_track(start + 24, 63, 0, "second of a close pair");
+        tb_add_pair_track(start + 36, 100, 1, "first of a converging pair");
+        tb_add_pair_track(start + 36, 106, 2, "second of a converging pair");
+        last = start + 48;
+    endtask
+
+    // Layers 1 and 4 one crossing late, and layers 0, 1 and 5 late.
+    task automatic split_tracks(output longint last);
+        longint start;
+        start = now_crossing() + 4;
+        tb_add_track(start, 30, 0, 8'b0001_0010, "track with layers 1 and 4 late");
+        tb_add_track(start + 12, 70, 3, 8'b0010_0011, "track with layers 0, 1 and 5 late");
+        tb_add_track(start + 24, 110, 0, 8'b0011_1000, "track with three late layers");
+        last = start + 36;
+    endtask
+
+    task automatic latency_tracks(output longint last);
+        longint start;
+        start = now_crossing() + 4;
+        tb_add_track(start, 4 * EARLIEST + 2, 0, 0, "track on the earliest lane");
+        tb_add_track(start + 12, 4 * LATEST + 1, 0, 0, "track on the latest lane");
+        last = start + 24;
+    endtask
+
+    task automatic wait_until(input longint crossing);
+        while (now_crossing() < crossing + 24)
+            wait_crossings(1);
+    endtask
+
+    // Background host traffic: register reads and table rewrites of the
+    // default contents, which must never disturb the trigger.
+    task automatic host_traffic(input int count);
+        int data;
+        for (int i = 0; i < count; i++) begin
+            read_register(32'h000, data);
+            void'(tb_check(data == 32'h544D4201, $sformatf("ID register %08x", data)));
+            read_register(32'h20000 + (i % 16) * 2048 + i * 37 % 2048, data);
+            write_register(32'h20000 + (i % 16) * 2048 + i * 37 % 2048, data);
+            wait_crossings(3);
+        end
+    endtask
+
+    // CASES
+    longint last;
+
+    // Equal within 10 ps, the rounding of the clock models; a cycle is 8,317 ps.
+    function automatic bit same_latency(input real a, input real b);
+        return a > 0.0 && b > 0.0 && (a - b < 10.0) && (b - a < 10.0);
+    endfunction
+    real    latency_early;
+    real    latency_late;
+
+    task automatic case_traffic();
+        int count;
+        count = long_run ? 4000 : 300;
+        bring_up("power-on");
+        start_model();
+        latency_tracks(last);
+        wait_until(last);
+        edge_tracks(last);
+        wait_until(last);
+        neighbour_tracks(last);
+        wait_until(last);
+        split_tracks(last);
+        wait_until(last);
+
+        tb_set_mode(TRAFFIC);
+        fork
+            wait_crossings(count);
+            host_traffic(count / 8);
+        join
+        for (int i = 0; i < 6; i++) begin
+            longint at;
+            at = now_crossing() + 5 + 3 * i;
+            tb_add_fault((7 * i + 3) % 32, at, at, BAD_WORD);
+        end
+        wait_crossings(count / 2);
+        stop_model();
+        tb_check_tracks_seen();
+    endtask
+
+    // A whole crossing of lane phase is covered by separate runs, each with
+    // the latency measured after power-on, after a second power-on and after
+    // a loss of the machine clock.
+    task automatic case_phase(input int step, input int steps);
+        real first_early;
+        real first_late;
+        tb_set_phase(step * crossing / steps);
+        bring_up("power-on");
+        start_model();
+        latency_tracks(last);
+        wait_until(last);
+        first_early = tb_latency_early();
+        first_late = tb_latency_late();
+        tb_set_mode(TRAFFIC);
+        wait_crossings(long_run ? 1000 : 100);
+        stop_model();
+
+        bring_up("second power-on");
+        start_model();
+        latency_tracks(last);
+        wait_until(last);
+        void'(tb_check(same_latency(tb_latency_early(), first_early) && same_latency(tb_latency_late(), first_late),
+                       $sformatf("latency after a second power-on %.3f/%.3f ns, before %.3f/%.3f ns",
+                                 tb_latency_early() / 1000.0, tb_latency_late() / 1000.0, first_early / 1000.0,
+                                 first_late / 1000.0)));
+        stop_model();
+
+        machine_clock_loss();
+        start_model();
+        latency_tracks(last);
+        wait_until(last);
+        void'(tb_check(same_latency(tb_latency_early(), first_early) && same_latency(tb_latency_late(), first_late),
+                       $sformatf("latency after a loss of the machine clock %.3f/%.3f ns, before %.3f/%.3f ns",
+                                 tb_latency_early() / 1000.0, tb_latency_late() / 1000.0, first_early / 1000.0,
+                                 first_late / 1000.0)));
+        stop_model();
+        tb_check_tracks_seen();
+    endtask
+
+    // The register file keeps the host settings, so only the mapping of the
+    // lanes_valid cycles is redone after the clock returns.
+    task automatic machine_clock_loss();
+        int data;
+        machine_clock_on = 1'b0;
+        wait_crossings(20);
+        void'(tb_check(dut.rst120 === 1'b1, "rst120 not asserted after the machine clock stopped"));
+        machine_clock_on = 1'b1;
+        `WAIT_OR_ABORT(!dut.rst120, 500, "rst120 not released after the machine clock returned")
+        wait_for_lanes(3000, "after the machine clock returned", 1'b0);
+        read_register(32'h012, data);
+        void'(tb_check(data == read_setting, $sformatf("slot read register %08x after the clock loss, set %08x", data,
+                                                       read_setting)));
+        send_bc0();
+        map_lanes_valid(1'b1);
+    endtask
+
+    // Back-to-back triads of one half-strip in all six layers of its lane,
+    // so that a mask or a bad word at any crossing cuts one of them.
+    task automatic triad_train(input longint start, input int half_strip, input int count);
+        for (int i = 0; i < count; i++)
+            for (int layer = 0; layer < 6; layer++)
+                tb_add_hit(start + 3 * i, layer, half_strip);
+    endtask
+
+    task automatic wait_for_crossing(input longint crossing);
+        while (tb_last_lanes_valid() < crossing)
+            @(negedge dut.clk120);
+    endtask
+
+    // The masking cases of R4 in "Design review": a lane masked, a lane with a
+    // bad word, and a lane unmasked, each in mid-triad. Half-strip 4l+3 sends
+    // 1,1,1, which a decoder without the guard state reads as half-strip 4l
+    // when cut after the start bit. Half-strip 4l+1 sends 1,0,1, which it
+    // reads as 4l+2 when it restarts on a half bit.
+    task automatic case_mask();
+        longint start;
+        int masked;
+        int faulty;
+        masked = 9;
+        faulty = 19;
+        bring_up("power-on");
+        start_model();
+
+        start = now_crossing() + 6;
+        triad_train(start, 4 * masked + 3, 4);
+        triad_train(start, 4 * faulty + 3, 4);
+        tb_add_fault(faulty, start + 4, start + 4, BAD_WORD);
+        tb_forbid_keys(4 * masked - 3, 4 * masked + 2, start, start + 24);
+        tb_forbid_keys(4 * faulty - 3, 4 * faulty + 2, start, start + 24);
+        wait_for_crossing(start + 3);
+        write_register(32'h013, 1 << masked);
+        wait_crossings(20);
+
+        start = now_crossing() + 6;
+        triad_train(start, 4 * masked + 1, 5);
+        tb_forbid_keys(4 * masked - 3, 4 * masked + 4, start, start + 20);
+        wait_for_crossing(start + 4);
+        write_register(32'h013, 0);
+        wait_crossings(30);
+
+        tb_add_track(now_crossing() + 6, 4 * masked + 1, 0, 0, "clean track after unmasking");
+        tb_add_track(now_crossing() + 6, 4 * faulty + 3, 0, 0, "clean track after the bad word");
+        latency_tracks(last);
+        wait_until(last);
+        stop_model();
+        tb_check_tracks_seen();
+    endtask
+
+    // The lane with the highest recorded tap loses its words long enough for
+    // the recorded tap to fail, so it trains from scratch.
+    task automatic case_retrain();
+        int  status;
+        int  victim;
+        int  highest;
+        longint at;
+        bring_up("power-on");
+        highest = -1;
+        victim = 0;
+        for (int l = 0; l < 32; l++) begin
+            int tap;
+            lane_read(32'h160 + l, status);
+            tap = status & 'h7F;
+            if (tap > highest) begin
+                highest = tap;
+                victim = l;
+            end
+        end
+        tb_note($sformatf("lane %0d has the highest recorded tap, %0d", victim, highest));
+        start_model();
+        latency_tracks(last);
+        wait_until(last);
+        latency_early = tb_latency_early();
+        tb_set_mode(TRAFFIC);
+
+        // short loss, the recorded tap still works
+        at = now_crossing() + 5;
+        tb_add_fault(victim, at, at + 2, BAD_WORD);
+        wait_crossings(150);
+
+        // long loss, a full training
+        at = now_crossing() + 5;
+        tb_add_fault(victim, at, at + 25, SILENT);
+        wait_crossings(1100);
+        void'(tb_check(tb_retrain_count() == 2, $sformatf("%0d retrains seen, expected 2", tb_retrain_count())));
+        void'(tb_check(!tb_lane_uncertain(victim), $sformatf("lane %0d not back after 1,100 crossings", victim)));
+
+        tb_set_mode(QUIET);
+        wait_crossings(12);
+        latency_tracks(last);
+        tb_add_track(now_crossing() + 8, 4 * victim + 1, 0, 0, "track on the retrained lane");
+        wait_until(last);
+        void'(tb_check(same_latency(tb_latency_early(), latency_early),
+                       $sformatf("latency after the retrains %.3f ns, before %.3f ns", tb_latency_early() / 1000.0,
+                                 latency_early / 1000.0)));
+        stop_model();
+        tb_check_tracks_seen();
+    endtask
+
+    // Resets of one domain in mid-traffic, each followed by a bus access in
+    // the first clk120 cycle after it ends.
+    task automatic first_cycle_access(input string label, input bit immediate);
+        int  data;
+        bit  error;
+        if (!immediate)
+            @(posedge dut.clk120);
+        #100;
+        bus_request(1'b0, 32'h000, 0);
+        bus_answer(data, error, 400);
+        void'(tb_check(error || data == 32'h544D4201,
+                       $sformatf("%s: ID read in the first cycle gave %08x without bus_error", label, data)));
+        @(posedge dut.clk120);
+        #100;
+        bus_request(1'b1, 32'h010, 32'h2468ACE1);
+        bus_answer(data, error, 400);
+        read_register(32'h010, data);
+        void'(tb_check(error ? data != 32'h2468ACE1 : data == 32'h2468ACE1,
+                       $sformatf("%s: weights read back %08x after a write answered with bus_error %0d", label,
+                                 data, error)));
+        if (!error)
+            tb_bus_write(32'h010, 32'h2468ACE1);
+        write_register(32'h010, 32'h11111111);
+    endtask
+
+    task automatic case_reset();
+        int data;
+        bit error;
+        bit side_reset_seen;
+        bring_up("power-on");
+        start_model();
+        tb_set_mode(TRAFFIC);
+        wait_crossings(60);
+
+        // one side of the lanes, from the register
+        tb_mark_lost_next(32'h0000FFFF);
+        lane_write(32'h106, 1, error);
+        void'(tb_check(!error, "side reset write answered with bus_error"));
+        side_reset_seen = 1'b0;
+        fork
+            begin
+                wait (dut.sclk_left_rst);
+                side_reset_seen = 1'b1;
+                wait (!dut.sclk_left_rst);
+            end
+            wait_crossings(100);
+        join_any
+        disable fork;
+        void'(tb_check(side_reset_seen, "sclk_left_rst not asserted within 100 crossings of the side reset"));
+        first_cycle_access("left side reset", 1'b0);
+        wait_crossings(1000);
+        void'(tb_check(tb_retrain_count() == 16, $sformatf("%0d of 16 left lanes returned within 1,000 crossings of the side reset",
+                                                          tb_retrain_count())));
+        stop_model();
+        wait_for_lanes(3000, "after the side reset", 1'b0);
+        map_lanes_valid(1'b1);
+
+        // the core, by a loss of the machine clock, with a request held across it
+        start_model();
+        tb_set_mode(TRAFFIC);
+        wait_crossings(40);
+        machine_clock_on = 1'b0;
+        `WAIT_OR_ABORT(dut.rst120, 100, "rst120 not asserted after the machine clock stopped")
+        #100;
+        bus_request(1'b0, 32'h000, 0);
+        wait_crossings(20);
+        machine_clock_on = 1'b1;
+        `WAIT_OR_ABORT(!dut.rst120, 500, "rst120 not released after the machine clock returned")
+        bus_answer(data, error, 40);
+        void'(tb_check(error || data == 32'h544D4201,
+                       $sformatf("request held across rst120 answered %08x without bus_error", data)));
+        tb_model_on(0);
+        first_cycle_access("core reset", 1'b0);
+        wait_for_lanes(3000, "after the core reset", 1'b0);
+        send_bc0();
+        map_lanes_valid(1'b1);
+        start_model();
+        tb_set_mode(TRAFFIC);
+        wait_crossings(100);
+        stop_model();
+
+        // the whole board in mid-traffic
+        start_model();
+        tb_set_mode(TRAFFIC);
+        wait_crossings(40);
+        tb_model_on(0);
+        board_reset_n = 1'b0;
+        wait_crossings(10);
+        board_reset_n = 1'b1;
+        `WAIT_OR_ABORT(dut.rst120, 100, "rst120 not asserted by board_reset_n")
+        `WAIT_OR_ABORT(!dut.rst120, 500, "rst120 not released after board_reset_n")
+        first_cycle_access("power-on reset", 1'b1);
+        wait_for_lanes(3000, "after the board reset", 1'b1);
+        send_bc0();
+        calibrate();
+        start_model();
+        tb_set_mode(TRAFFIC);
+        wait_crossings(100);
+        stop_model();
+
+        void'(tb_check(output_pin_errors == 0, $sformatf("%0d cycles with an output pin high during rst120",
+                                                        output_pin_errors)));
+        void'(tb_check(reset_answers == 0, $sformatf("%0d bus answers without bus_error during rst120",
+                                                    reset_answers)));
+    endtask
+
+    task automatic case_drift();
+        tb_set_drift(150.0);
+        bring_up("power-on");
+        start_model();
+        tb_set_mode(TRAFFIC);
+        wait_crossings(long_run ? 6000 : 600);
+        stop_model();
+    endtask
+
+    // Case names of the form phase_<step>_of_<steps>.
+    function automatic bit phase_case(input string text, output int step, output int steps);
+        int split;
+        if (text.len() < 11 || text.substr(0, 5) != "phase_")
+            return 1'b0;
+        split = -1;
+        for (int i = 6; i + 3 < text.len(); i++)
+            if (text.substr(i, i + 3) == "_of_")
+                split = i;
+        if (split < 0)
+            return 1'b0;
+        step = text.substr(6, split - 1).atoi();
+        steps = text.substr(split + 4, text.len() - 1).atoi();
+        return steps > 0 && step >= 0 && step < steps;
+    endfunction
+
+    // WATCHDOG
+    initial begin : watchdog
+        wait (started);
+        wait_crossings(long_run ? 400000 : 40000);
+        tb_abort("simulation ran past its crossing limit");
+    end
+
+    // MAIN
+    initial begin : main
+        int steps;
+        int step;
+        if (!$value$plusargs("case=%s", name))
+            name = "traffic";
+        void'($value$plusargs("seed=%d", seed));
+        void'($value$plusargs("long=%d", long_run));
+        tb_init(name, seed);
+        crossing = tb_crossing_ps();
+        bit_time = tb_bit_ps();
+        half_cycle = crossing / 6.0;
+        started = 1'b1;
+
+        if (name == "traffic")
+            case_traffic();
+        else if (name == "mask")
+            case_mask();
+        else if (name == "retrain")
+            case_retrain();
+        else if (name == "reset")
+            case_reset();
+        else if (name == "drift")
+            case_drift();
+        else if (phase_case(name, step, steps))
+            case_phase(step, steps);
+        else
+            tb_abort({"unknown case ", name});
+
+        void'(tb_check(setup_errors == 0 && hold_errors == 0,
+                       $sformatf("output pin timing: %0d setup and %0d hold errors", setup_errors, hold_errors)));
+        void'(tb_check(tb_compared() > 0, "no crossing was compared with the model"));
+        void'(tb_check(used_before_bc0 == 0, $sformatf("lane words used in %0d crossings before the first BC0 after rst120",
+                                                      used_before_bc0)));
+        if (tb_finish() != 0)
+            $fatal(1, "top-level case %s failed", name);
+        $finish;
+    end
+
+endmodule

@@ -1,0 +1,72 @@
+#!/usr/bin/env bash
+set -uo pipefail
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+export TMPDIR=/tmp
+
+total_passed=0
+total_failed=0
+
+# Each stage ends with its own "N passed, N failed" line; a stage that
+# prints none, or exits non-zero with no failure counted, counts as one failure.
+stage() {
+  local name=$1; shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  "$@" > "$log" 2>&1
+  local status=$?
+  local summary passed failed
+  summary=$(grep -E '^([A-Za-z]+: )?[0-9]+ passed, [0-9]+ failed' "$log" | tail -1)
+  if [ -n "$summary" ]; then
+    passed=$(sed -E 's/^([A-Za-z]+: )?([0-9]+) passed.*/\2/' <<< "$summary")
+    failed=$(sed -E 's/^([A-Za-z]+: )?[0-9]+ passed, ([0-9]+) failed.*/\2/' <<< "$summary")
+  else
+    passed=0; failed=0
+  fi
+  if [ "$status" -ne 0 ] && [ "$failed" -eq 0 ]; then
+    failed=1
+  fi
+  if [ "$status" -eq 0 ] && [ -z "$summary" ]; then
+    failed=1
+  fi
+  total_passed=$((total_passed + passed))
+  total_failed=$((total_failed + failed))
+  printf '%-12s %4d passed %4d failed %5ds\n' "$name" "$passed" "$failed" $((SECONDS - start))
+  if [ "$failed" -ne 0 ]; then
+    grep -E '^(FAIL|ERROR|%Error)' "$log" | head -20 | sed 's/^/    /'
+    tail -5 "$log" | sed 's/^/    | /'
+  fi
+}
+
+tools_present() {
+  local missing=0
+  for tool in yosys nextpnr-ecp5 ecppack verilator iverilog g++ make python3; do
+    if command -v "$tool" > /dev/null; then echo "PASS tool $tool"; else echo "FAIL tool $tool missing"; missing=$((missing + 1)); fi
+  done
+  echo "$((8 - missing)) passed, $missing failed"
+}
+
+docs_parse() {
+  local passed=0 failed=0
+  for doc in doc/*.rst; do
+    if python3 -m docutils --halt=warning "$doc" /dev/null; then
+      echo "PASS doc $doc"; passed=$((passed + 1))
+    else
+      echo "FAIL doc $doc"; failed=$((failed + 1))
+    fi
+  done
+  echo "$passed passed, $failed failed"
+}
+
+stage tools       tools_present
+stage docs        docs_parse
+stage lint        tools/lint.sh
+stage model       make -C model test
+stage tests       tests/run_tests.sh
+stage synth       bash -c 'make synth && tools/check_log.py synth build/synth/yosys.log'
+stage pack        make pack
+stage constraints make constraints
+stage planted     tools/plant_bugs.py run
+
+echo "ci: $total_passed passed, $total_failed failed"
+[ "$total_failed" -eq 0 ]

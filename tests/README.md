@@ -1,0 +1,160 @@
+# Tests
+
+The testbenches check the RTL against the bit-exact C++ model in `model/`,
+and their directed expectations come from "Data formats and trigger
+algorithm" rather than from the RTL. The unit testbenches drive one module
+cycle by cycle from C++ under Verilator. The top-level testbench drives the
+pins of `tmb_top` with the behavioural ECP5 models of `sim/ecp5`, under
+Verilator with `--timing`, and compares the primitives it decodes at the
+output pins with the model crossing by crossing.
+
+The unit testbenches also check the model itself. They compare
+each model result with a second reading of the algorithm
+(`tests/common/spec_reference.h`), and the directed cases carry expected keys,
+ranks and templates worked out by hand from the specification. A model that
+disagrees with either is reported as a failure of that test.
+
+## Running
+
+```
+tests/run_tests.sh                 # every test, short frames
+tests/run_tests.sh --long          # longer random runs and a 12-point phase sweep
+tests/run_tests.sh candidate_select top.mask   # a subset, by name
+```
+
+The runner builds each testbench into `build/tests/` and prints one line per
+test case, then `N passed, N failed`. It exits non-zero when any case fails.
+A case passes only when its program exits with status 0 and its last line is
+`RESULT PASS` with at least one check. A missing RTL or model file, a failed
+build, a crash, a time-out or a missing result line is a failure. Builds are
+limited to 12 GB of memory and 20 minutes.
+
+`TEST_RTL` points the runner at another RTL folder (a mutated copy, for
+example) and `TEST_BUILD` at another build folder. The short run takes about
+four minutes on three cores. Only Verilator is used, because the testbenches
+are C++ and timed SystemVerilog.
+
+## Unit testbenches
+
+`pattern_array` gets one image per crossing, back to back with an idle
+crossing now and then. The image and weights are random in every cycle
+other than the `image_valid` cycle, and the weights change in every crossing.
+Every key's rank and template is compared with the model's `score_keys`. The
+slice timing is learnt from the first image (slice 0 at T+L, L at most 5 by
+the cycle budget) and must then hold for every crossing, slices 1 and 2 one
+and two cycles later. Column 42 of slice 2 must read rank 0.
+
+`candidate_select` gets ranks and templates built directly, in the slice
+timing of the array, and is compared with the model's `Selector` on every
+crossing. Settings change only after ten empty crossings. The latency from
+slice 0 to `winners_valid` must be constant and at most 7 cycles, so that the
+lookup keeps one cycle before T+13.
+
+## Top-level testbench
+
+The testbench plays the machine, the front-end boards and the host.
+
+* `ttc_clk_p` runs at 40.079 MHz and BC0 comes on the same crossing modulo 4
+  as a real orbit would place it. The PHY clocks run 80 ppm fast and 60 ppm
+  slow, and the GEM clock has its own phase.
+* Each lane sends its 12-bit words bit-serially at 480 Mb/s, bit 11 first,
+  with its own phase. The lanes are spread over 8.3 ns, just inside the
+  specification's skew limit of one clk120 cycle. Lane 5 is the earliest and
+  lane 26 the latest.
+* Random traffic comes from the model's event generator. Directed tracks and
+  triads are encoded by the testbench from the lane word and triad formats.
+* The host bus is driven by forcing the request nets of the internal bus,
+  because the Ethernet unit is not built.
+
+The host procedure after power-on is the one the specification gives. It
+starts a full training of every lane (0x102), waits for 0x014 to read all
+ones, reads the lane write phases (0x103, 0x104), sets each side's read one
+phase after its latest lane, and then tries the four lane crossing offsets
+and keeps the one with the shortest latency. The crossing carried by each
+`lanes_valid` is found once by matching `lane_words` against the words sent,
+and is then counted on. The model steps at every `lanes_valid`, with the
+settings and lane mask that the specification says apply to that crossing.
+
+The latency is taken at the pins, from the first bit of the lane word that
+carries a triad's start bit to the start of the first half of its primitive.
+This is at least 4 bit times longer than the latency from the start bit
+itself. The first half starts one half-cycle of clk120 before the rising edge
+of `prim_clk`, and every data change is checked against the 4.17 ns setup and
+8.33 ns hold of the specification.
+
+## Test plan
+
+| Test | What it checks | Covers | Status |
+|---|---|---|---|
+| pattern_array.random | random images at 8 densities from 0 to 0.9, weights changed every crossing, inputs random outside `image_valid`, idle crossings | ranking rule, best template, slice timing | pass |
+| pattern_array.directed | empty and full images, straight and bent tracks (all 16 templates) at keys 0, 1, 41 to 44, 84 to 87, 126, 127, ties between templates at one key, weights 0, 15 and mixed, GEM layers only | DR2, DR3 | pass |
+| pattern_array.generated | images from the model's generator, decoder and stretch | ranking rule | pass |
+| candidate_select.ghost | equal runs, left equal or higher cancels, right higher cancels, reach 2 and 3, staircases | DR3 | pass |
+| candidate_select.edges | equal ranks at 39 to 41, 41 to 44, 84 to 87, across both slice edges and at keys 0 and 127 | DR2, R6 | pass |
+| candidate_select.threshold | thresholds 1, 4, 5 and 8 around the layer count | selection rule | pass |
+| candidate_select.dead_zone | keys k-2 to k+2 dead for 1, 3 and 7 crossings, k-3 and k+3 free, at the slice edges too | dead time rule | pass |
+| candidate_select.late_layers | a neighbour of a sent key gaining late layers must not fire | R2, DR4 | pass |
+| candidate_select.previous_crossing | slice winners removed at the merge by keys sent in the crossing before | selection step 2 | pass |
+| candidate_select.third_key | a slice's third key is not recovered | selection step 2 | pass |
+| candidate_select.ordering | higher rank first, lower key first on equal ranks | selection rule | pass |
+| candidate_select.random | random rank streams with held tracks, random settings, resets | all of the above | pass |
+| candidate_select.scored | ranks from generated images | all of the above | pass |
+| top.traffic | bring-up, random traffic against the model, tracks at the edge keys, equal-rank neighbours, tracks with layers a crossing late, host bus traffic during triggering, single bad words, pin timing and check bits | latency, DR2, DR3, DR4 | fail, register map and BC0 |
+| top.mask | a lane masked, a lane with a bad word and a lane unmasked in mid-triad, where no hit may appear at the other half-strips of the distrip | R4 | fail, mask timing (no false hit seen) |
+| top.retrain | a lane losing 3 words (retrain at the recorded tap) and 26 words (full training), timed from the first bad word, latency unchanged | link recovery, DR5 | fail, register map and BC0 |
+| top.reset | side reset, loss of the machine clock and power-on reset in mid-traffic, each with a bus access in the first cycle after it ends, output pins low and no bus answer during rst120 | resets of one domain | fail, see below |
+| top.drift | every lane's phase wandering by 150 ps with traffic | drifting clocks | fail, register map and BC0 |
+| top.phase_k_of_4 | latency of the earliest and latest lane at 4 lane phases across a crossing (12 with `--long`), the same after a second power-on and after a loss of the machine clock | latency, DR1, R1, R3 | fail, latency after a clock loss |
+
+Review findings are named as in "Design review". The GEM receiver, the
+latency ring and event buffer, Ethernet and the monitors are not built, so
+DR7, DR8, DR9 and R5 have no test yet, and the GEM and Ethernet domain resets
+are not exercised. DR6 (a lane with its eye edge at the starting tap) is not
+set up on purpose, because the lanes of every run sit at whatever taps their
+phases give.
+
+## Measured figures
+
+The simulation models have no pad delays, so the latencies below leave out
+the input buffer and the ODDRX1F clock-to-pin delay, 4.0 ns together in
+"Derivations". They are counted from the first bit of the lane word.
+
+| Lane phase step (of 12) | Earliest lane (ns) | Latest lane (ns) |
+|---|---|---|
+| 0, 4, 8 | 266.1 | 257.8 |
+| 1, 5, 9 | 272.4 | 264.1 |
+| 2, 6, 10 | 270.3 | 262.0 |
+| 3, 7, 11 | 268.2 | 259.9 |
+
+The latency is the same after a second power-on at every phase. The first
+half leaves the pins 17 clk120 cycles after `lanes_valid`. In the unit runs
+the pattern array gives slice 0 at T+5 and `candidate_select` its winners 6
+cycles after slice 0. A retrain took 26
+crossings when the recorded tap still worked and 850 crossings after a loss
+of 26 words, both from the first bad word.
+
+## Open failures
+
+These checks fail on the RTL as it stands. Each is a difference from the
+specification, and the tests keep them as failures.
+
+* The lane registers of "Interface" (0x100 to 0x106 and 0x120 to 0x17F)
+  answer with `bus_error`. The lane unit decodes them 0x20 words higher, and
+  has no sclk status word. The testbench then repeats each access 0x20 words
+  higher so that the rest of the case runs. This fails every top-level case.
+* Lane words are used before the first BC0 after rst120, in 300 to 650
+  crossings of every bring-up, although no lane word may be used until
+  `bx` is set.
+* A write to the lane mask applies one crossing later than "the next
+  lanes_valid" when the slot reads are in phase 2 (top.mask). The masked
+  triad is then completed and fires, so the design and the model differ.
+* A loss of the machine clock clears the register file. The slot read
+  register reads 0 afterwards, and the latency becomes 301.5 to 324.4 ns.
+* After a loss of the machine clock or a side reset, no lane retrains by
+  itself within 1,000 crossings. The testbench then starts a training.
+* The side reset (0x106) is not decoded. Its write 0x20 words higher resets
+  lane 0 only and does not assert sclk_left_rst, and lane 0 came back 3,078
+  crossings after it was lost, once the testbench had started a training.
+* About 200 crossings after a power-on reset in mid-traffic, one output
+  crossing had a `prim_clk` edge at the same time as a data change, and its
+  halves were shifted (top.reset).
