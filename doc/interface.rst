@@ -103,26 +103,30 @@ Word            Name                    Access  Reset               Status     C
                                                                                phases 0 and 1, and 2 (or 3) the
                                                                                edge that starts phase 2 of the
                                                                                crossing before.
-0x100           Lane lost               RO                          not built  one bit per lane, flagged lost and
+0x100           Lane lost               RO                          built      one bit per lane, flagged lost and
                                                                                not yet back in the image
-0x101           Lane training           RO                          not built  one bit per lane, a training or
+0x101           Lane training           RO                          built      one bit per lane, a training or
                                                                                retrain is running
-0x102           Training start          WO                          not built  one bit per lane, a 1 starts a full
+0x102           Training start          WO                          built      one bit per lane, a 1 starts a full
                                                                                training
-0x103, 0x104    Lane write phase        RO                          not built  clk120 phase of each lane's slot
+0x103, 0x104    Lane write phase        RO                          built      clk120 phase of each lane's slot
                                                                                write, lane 16w+l in bits 2l+1 to 2l
                                                                                of word 0x103+w
-0x105           sclk status             RO                          not built  bits 1:0 left and right sclk in
+0x105           sclk status             RO                          built      bits 1:0 left and right sclk in
                                                                                their phase, CLKDIVF restarts since
                                                                                power-on in bits 15:8 (left) and
                                                                                23:16 (right)
-0x106           Side reset              WO                          not built  bit 0 resets the left side, bit 1
+0x106           Side reset              WO                          built      bit 0 resets the left side, bit 1
                                                                                the right side
-0x120 to 0x13F  Lane bad words          RO      0                   not built  one counter per lane
-0x140 to 0x15F  Lane slot errors        RO      0                   not built  one counter per lane, reads of a
+0x107           Lane retrain            WO                          built      one bit per lane, a 1 starts a
+                                                                               retrain at the recorded tap
+0x108           Lane reset              WO                          built      one bit per lane, a 1 resets the
+                                                                               lane
+0x120 to 0x13F  Lane bad words          RO      0                   built      one counter per lane
+0x140 to 0x15F  Lane slot errors        RO      0                   built      one counter per lane, reads of a
                                                                                stale slot or a wrong crossing
                                                                                number
-0x160 to 0x17F  Lane training status    RO                          not built  one word per lane, bits 6:0 recorded
+0x160 to 0x17F  Lane training status    RO                          built      one word per lane, bits 6:0 recorded
                                                                                tap, bits 11:8 word offset, bits
                                                                                31:16 retrains since power-on
 0x200           GEM link status         RO                          not built  bit 0 link up, bit 1 check error in
@@ -187,6 +191,12 @@ offset) mod 4. The host sets each side's slot read phase to one phase after
 the latest lane write phase of that side, as read from 0x103 and 0x104. When
 the latest lanes of the two sides fall in different crossings, both reads
 are set in the later crossing and the lane crossing offset is set for it.
+
+A lane that is reset (0x108), or whose side or core is reset, retrains by
+itself once its sclk has its phase again, first at its recorded tap and in
+full when it has no record or the recorded tap fails. No host write is
+needed. A side reset also restarts the side's CLKDIVF, while the other side
+and the core keep running.
 
 Tables
 ------

@@ -72,7 +72,7 @@ module bus_mux (
 
     // GRANT
     // A master is granted in an idle cycle and keeps the bus until its
-    // answer, so the request reaches the units from a register. Both masters
+    // answer, so the grant never changes during an access. Both masters
     // must hold their request until they see their ready.
     reg granted;                        // an access is in progress
     reg owner;                          // 0 Ethernet, 1 JTAG
@@ -113,10 +113,17 @@ module bus_mux (
     wire table_selected = (bus_addr[17:16] == 2'b10);
     wire any_selected   = regs_selected | lane_selected | table_selected;
 
+    // rst blocks the request at once, so no unit serves or answers inside
+    // rst120, and the in-reset flag then answers it with an error. The
+    // register file is not reset by rst120, and a write that meets the
+    // assertion may be lost or partly done. That is accepted because rst120
+    // rises only on a board reset, which clears the register file as well,
+    // or on a loss of lock, when no clk120 edge can be trusted.
+    //
     // A unit never sees the request in the cycle of a local answer. At the
     // end of a reset the flag falls while that answer is out, and the unit
     // would otherwise serve a request that was already refused.
-    wire forward = request & ~in_reset & ~local_answer;
+    wire forward = request & ~rst & ~local_answer;
 
     assign regs_valid  = forward & regs_selected;
     assign lane_valid  = forward & lane_selected;

@@ -1,6 +1,6 @@
 `default_nettype none
 
-// Ghost cancellation, best two keys per slice, slice merge and dead time.
+// Ghost cancellation, best two keys per slice, merge of the six and dead time.
 module candidate_select (
     input  wire               clk,
     input  wire               rst,
@@ -34,16 +34,11 @@ module candidate_select (
 localparam integer COLUMNS = 43;
 localparam integer KEYS = 128;
 localparam integer RANK_BITS = 11;
-localparam integer ROW = COLUMNS + 4;          // four held columns, then the slice
+localparam integer ROW = COLUMNS + 2;          // two held columns, then the slice
 localparam integer GROUPS = 14;                // groups of three columns
-localparam integer ELEMENT_BITS = 25;
-
-// A sort element is removed, valid, rank, template and key. Valid and rank
-// together form the score. A higher score wins, and the element with the
-// lower key wins a tie.
-localparam integer REMOVED = 24;
-localparam integer SCORE_HIGH = 23;
-localparam integer SCORE_LOW = 12;
+localparam integer ELEMENTS = GROUPS + 2;      // the groups, then columns 41 and 42 of the slice
+localparam integer DATA_BITS = RANK_BITS + 12; // rank, template, key
+localparam integer SENDERS = 4;                // slice winners that can make keys 0 to 42 dead
 
 // Key within two of a sent key. The difference is taken once, and its
 // range is checked in gates.
@@ -58,73 +53,53 @@ function near_key;
     end
 endfunction
 
-// Key within two of a fixed key, by equality only
-function near_fixed;
-    input [6:0]   key;
-    input integer fixed;
-    integer d;
-    integer other;
-    begin
-        near_fixed = 1'b0;
-        for (d = -2; d <= 2; d = d + 1) begin
-            other = fixed + d;
-            if (other >= 0 && other < KEYS)
-                near_fixed = near_fixed | (key == other[6:0]);
-        end
-    end
-endfunction
-
-// One-hot multiplexer over the elements of a flat vector, written as an
-// AND-OR so that it is not built as a priority chain.
-function [ELEMENT_BITS-1:0] pick_one;
-    input [7:0]                select;
-    input [8*ELEMENT_BITS-1:0] elements;
-    integer e;
-    begin
-        pick_one = {ELEMENT_BITS{1'b0}};
-        for (e = 0; e < 8; e = e + 1)
-            pick_one = pick_one | ({ELEMENT_BITS{select[e]}} & elements[ELEMENT_BITS*e +: ELEMENT_BITS]);
-    end
-endfunction
-
-// Exactly one bit set, in gates
+// Exactly one of six bits, as two halves of none and one
 function exactly_one;
-    input [6:0] bits;
-    integer e;
-    reg seen;
-    reg twice;
+    input [5:0] bits;
+    reg none_low;
+    reg one_low;
+    reg none_high;
+    reg one_high;
     begin
-        seen = 1'b0;
-        twice = 1'b0;
-        for (e = 0; e < 7; e = e + 1) begin
-            twice = twice | (seen & bits[e]);
-            seen = seen | bits[e];
-        end
-        exactly_one = seen & ~twice;
+        none_low    = (bits[2:0] == 3'd0);
+        one_low     = (bits[2:0] == 3'd1) || (bits[2:0] == 3'd2) || (bits[2:0] == 3'd4);
+        none_high   = (bits[5:3] == 3'd0);
+        one_high    = (bits[5:3] == 3'd1) || (bits[5:3] == 3'd2) || (bits[5:3] == 3'd4);
+        exactly_one = (one_low & none_high) | (none_low & one_high);
     end
 endfunction
 
-reg [2:0] sent_stretch;
+// Each sum is taken before the choice, so that a fixed column gives
+// constants and no adder.
+function [6:0] key_of;
+    input [1:0] slice;
+    input [5:0] column;
+    begin
+        key_of = slice[1] ? {1'b0, column} + 7'd86 : slice[0] ? {1'b0, column} + 7'd43 : {1'b0, column};
+    end
+endfunction
 
 // STAGE STROBES
-reg        ghost_valid;
-reg [1:0]  ghost_slice;
-reg        sort_valid;
-reg [1:0]  sort_slice;
+// The ghost cycle is the cycle of key_valid. The compare cycle and the
+// choice cycle follow, and slice_valid marks the best two of the slice.
+reg        compare_valid;
+reg [1:0]  compare_slice;
+reg        choice_valid;
+reg [1:0]  choice_slice;
 
 always @(posedge clk) begin
     if (rst) begin
-        ghost_valid <= 1'b0;
-        sort_valid  <= 1'b0;
-        slice_valid <= 1'b0;
+        compare_valid <= 1'b0;
+        choice_valid  <= 1'b0;
+        slice_valid   <= 1'b0;
     end else begin
-        ghost_valid <= key_valid;
-        sort_valid  <= ghost_valid;
-        slice_valid <= sort_valid;
+        compare_valid <= key_valid;
+        choice_valid  <= compare_valid;
+        slice_valid   <= choice_valid;
     end
-    ghost_slice <= key_slice;
-    sort_slice  <= ghost_slice;
-    slice_index <= sort_slice;
+    compare_slice <= key_slice;
+    choice_slice  <= compare_slice;
+    slice_index   <= choice_slice;
 end
 
 // SETTINGS OF THE CROSSING
@@ -139,177 +114,297 @@ always @(posedge clk)
         crossing_threshold <= threshold;
 
 // NEIGHBOURHOOD
-// Row positions 0 to 3 hold columns 39 to 42 of the previous slice, and
-// positions 4 to 46 the columns of the current slice.
-reg  [4*RANK_BITS-1:0]   held_rank;
-reg  [2*5-1:0]           held_template;    // columns 41 and 42
-wire [ROW*RANK_BITS-1:0] row_rank = {key_rank, held_rank};
+// Row positions 2 and 3 hold columns 41 and 42 of the previous slice, and
+// positions 4 to 46 the columns of the current slice. Positions 0 and 1
+// (columns 39 and 40) are only compared in their own ghost cycle.
+reg  [2*RANK_BITS-1:0]       held_rank;
+reg  [2*5-1:0]               held_template;
+wire [ROW*RANK_BITS-1:0]     row_rank = {key_rank, held_rank};
 
 always @(posedge clk)
     if (key_valid) begin
-        held_rank     <= key_rank[39*RANK_BITS +: 4*RANK_BITS];
+        held_rank     <= key_rank[41*RANK_BITS +: 2*RANK_BITS];
         held_template <= key_template[41*5 +: 2*5];
     end
+
+function [RANK_BITS-1:0] rank_at;
+    input [ROW*RANK_BITS-1:0] row;
+    input integer position;
+    begin
+        rank_at = row[(position-2)*RANK_BITS +: RANK_BITS];
+    end
+endfunction
 
 // The previous slice does not exist for slice 0, and column 42 of slice 2
 // would be key 128. Column 41 of slice 2 (key 127) has no right neighbours,
 // so it is judged at once instead of with the next slice.
-wire [ROW-1:0] exists = {~last_slice, {42{1'b1}}, {4{~first_slice}}};
-wire [45:2]    judged = {last_slice, {41{1'b1}}, {2{~first_slice}}};
+wire [46:2]    exists = {~last_slice, {42{1'b1}}, {2{~first_slice}}};
+wire [45:4]    judged = {last_slice, {41{1'b1}}};
 
 // GHOST CANCELLATION
-wire [45:1] next_higher;     // rank at i+1 above rank at i
-wire [44:0] second_higher;   // rank at i+2 above rank at i
-wire [45:2] candidate;
+// Keys survive here on rank alone. The threshold and the dead mask are
+// applied to the survivor of each group of three, which gives the same
+// candidates because a group holds at most one survivor.
+wire [45:3] next_higher;     // rank at i+1 above rank at i
+wire [44:2] second_higher;   // rank at i+2 above rank at i
+wire [45:4] survivor;
 
 genvar i;
 genvar a;
 genvar b;
 generate
-    for (i = 1; i <= 45; i = i + 1) begin : adjacent
-        assign next_higher[i] = row_rank[(i+1)*RANK_BITS +: RANK_BITS] > row_rank[i*RANK_BITS +: RANK_BITS];
+    for (i = 3; i <= 45; i = i + 1) begin : adjacent
+        assign next_higher[i] = rank_at(row_rank, i + 1) > rank_at(row_rank, i);
     end
 
-    for (i = 0; i <= 44; i = i + 1) begin : two_apart
-        assign second_higher[i] = row_rank[(i+2)*RANK_BITS +: RANK_BITS] > row_rank[i*RANK_BITS +: RANK_BITS];
+    for (i = 2; i <= 44; i = i + 1) begin : two_apart
+        assign second_higher[i] = rank_at(row_rank, i + 2) > rank_at(row_rank, i);
     end
 
-    for (i = 2; i <= 45; i = i + 1) begin : judge
+    for (i = 4; i <= 45; i = i + 1) begin : judge
         wire left_one  = exists[i-1] & ~next_higher[i-1];
         wire left_two  = exists[i-2] & ~second_higher[i-2];
         wire right_one = exists[i+1] & next_higher[i];
         wire right_two;
-        wire enough    = row_rank[i*RANK_BITS+7 +: 4] >= threshold_now;
         if (i < 45) begin : interior
             assign right_two = exists[i+2] & second_higher[i];
         end else begin : chamber_edge
             assign right_two = 1'b0;
         end
-        assign candidate[i] = judged[i] & enough & ~(left_one | left_two | right_one | right_two);
+        assign survivor[i] = judged[i] & ~(left_one | left_two | right_one | right_two);
     end
 endgenerate
 
+// DEAD TIME AND THE MERGE (declarations)
+reg  [COLUMNS-1:0]          dead_ahead;             // dead mask of the slice in the next ghost cycle
+reg  [6*COLUMNS-1:0]        near_ahead;             // same, keys near each slice winner of crossing n
+reg  [6*KEYS-1:0]           entry_near;             // keys near each slice winner of the crossing
+reg  [SENDERS*2-1:0]        sender_near_late;       // keys 41 and 42 near slice winners 0 to 3, a cycle later
+reg  [5:0]                  sent_long;              // slice winner sent with a stretch of 2 or more
+reg  [5:0]                  sent_long_late;
+reg  [5:0]                  sent_any;               // slice winner sent
+reg  [2*45-1:0]             entry_near_late;        // keys 0 to 44 near slice winners 0 and 1, a cycle later
+
 // GROUPS OF THREE
 // Two keys within two of each other never both survive, so a group of
-// three neighbouring columns holds at most one candidate and its members
-// can be merged with an OR.
-reg [GROUPS-1:0]           single_valid;
-reg [GROUPS*RANK_BITS-1:0] single_rank;
-reg [GROUPS*5-1:0]         single_template;
-reg [GROUPS*7-1:0]         single_key;
-reg [RANK_BITS-1:0]        last_rank;      // columns 41 and 42 of the previous slice
-reg [4:0]                  last_template;
-reg [6:0]                  last_key;
-reg                        last_valid;
-wire [KEYS-1:0]            dead_soon;
-
-// Dead keys of the slice being judged
-wire [41:0] dead_now = (key_slice == 2'd0) ? dead_soon[41:0]
-                     : (key_slice == 2'd1) ? dead_soon[84:43]
-                     : dead_soon[127:86];
-
-// Each sum is taken before the choice, so that a fixed column gives
-// constants and no adder.
-function [6:0] key_of;
-    input [1:0] slice;
-    input [5:0] column;
-    begin
-        key_of = slice[1] ? {1'b0, column} + 7'd86 : slice[0] ? {1'b0, column} + 7'd43 : {1'b0, column};
-    end
-endfunction
+// three neighbouring columns holds at most one survivor and its members
+// can be merged with an OR. The group is alive when its survivor passes
+// the threshold and is not dead. It also notes which slice winners of
+// crossing n its survivor is near, for slices 0 and 1 of crossing n+2,
+// which are judged before the sends of crossing n are known.
+reg [3*GROUPS-1:0]         group_pick;
+reg [GROUPS-1:0]           group_alive;
+reg [GROUPS*RANK_BITS-1:0] group_rank;
+reg [GROUPS*5-1:0]         group_template;
+reg [GROUPS*6-1:0]         group_near;
 
 generate
     for (i = 0; i < GROUPS; i = i + 1) begin : group
-        localparam [5:0] COLUMN = 3 * i;
-
-        wire [2:0] pick = candidate[4+3*i +: 3];
+        wire [2:0] pick = survivor[4+3*i +: 3];
+        wire [2:0] ready;
         wire [RANK_BITS-1:0] rank =
-              ({RANK_BITS{pick[0]}} & row_rank[(4+3*i)*RANK_BITS +: RANK_BITS])
-            | ({RANK_BITS{pick[1]}} & row_rank[(5+3*i)*RANK_BITS +: RANK_BITS])
-            | ({RANK_BITS{pick[2]}} & row_rank[(6+3*i)*RANK_BITS +: RANK_BITS]);
+              ({RANK_BITS{pick[0]}} & key_rank[(3*i)*RANK_BITS +: RANK_BITS])
+            | ({RANK_BITS{pick[1]}} & key_rank[(1+3*i)*RANK_BITS +: RANK_BITS])
+            | ({RANK_BITS{pick[2]}} & key_rank[(2+3*i)*RANK_BITS +: RANK_BITS]);
         wire [4:0] template_number =
               ({5{pick[0]}} & key_template[(3*i)*5 +: 5])
             | ({5{pick[1]}} & key_template[(1+3*i)*5 +: 5])
             | ({5{pick[2]}} & key_template[(2+3*i)*5 +: 5]);
-        wire [6:0] key =
-              ({7{pick[0]}} & key_of(key_slice, COLUMN))
-            | ({7{pick[1]}} & key_of(key_slice, COLUMN + 6'd1))
-            | ({7{pick[2]}} & key_of(key_slice, COLUMN + 6'd2));
+        wire [5:0] near;
+
+        for (a = 0; a < 3; a = a + 1) begin : member
+            assign ready[a] = (key_rank[(3*i+a)*RANK_BITS+7 +: 4] >= threshold_now) & ~dead_ahead[3*i+a];
+        end
+
+        for (a = 0; a < 6; a = a + 1) begin : sender
+            assign near[a] = |(pick & near_ahead[COLUMNS*a + 3*i +: 3]);
+        end
 
         always @(posedge clk) begin
-            single_valid[i]                       <= |(pick & ~dead_now[3*i +: 3]);
-            single_rank[RANK_BITS*i +: RANK_BITS] <= rank;
-            single_template[5*i +: 5]             <= template_number;
-            single_key[7*i +: 7]                  <= key;
+            group_pick[3*i +: 3]                 <= pick;
+            group_alive[i]                       <= |(pick & ready);
+            group_rank[RANK_BITS*i +: RANK_BITS] <= rank;
+            group_template[5*i +: 5]             <= template_number;
+            group_near[6*i +: 6]                 <= near;
         end
     end
 endgenerate
 
-// Columns 41 and 42 are cleared when no slice follows, because the sort of
-// slice 2 sees them and needs a defined score.
-wire [3:2] last_pick = candidate[3:2] & {2{key_valid}};
+// COLUMNS 41 AND 42
+// They are judged in the ghost cycle of the next slice, where only their
+// right neighbours are new. The comparisons within their own slice, the
+// threshold and the dead mask are taken in their own ghost cycle, and for
+// slice 1 also the sends of crossing n.
+reg  [1:0] late_ready;
+wire [1:0] late_sent_first;      // columns 41 and 42 of slice 1 near a send of crossing n
 
-always @(posedge clk) begin
-    last_rank     <= ({RANK_BITS{last_pick[2]}} & row_rank[2*RANK_BITS +: RANK_BITS])
-                   | ({RANK_BITS{last_pick[3]}} & row_rank[3*RANK_BITS +: RANK_BITS]);
-    last_template <= ({5{last_pick[2]}} & held_template[4:0])
-                   | ({5{last_pick[3]}} & held_template[9:5]);
-    last_key      <= key_of(key_slice - 2'd1, last_pick[3] ? 6'd42 : 6'd41);
+assign late_sent_first = {|(sent_long & {near_ahead[5*COLUMNS+42], near_ahead[4*COLUMNS+42], near_ahead[3*COLUMNS+42],
+                                          near_ahead[2*COLUMNS+42], near_ahead[COLUMNS+42], near_ahead[42]}),
+                          |(sent_long & {near_ahead[5*COLUMNS+41], near_ahead[4*COLUMNS+41], near_ahead[3*COLUMNS+41],
+                                          near_ahead[2*COLUMNS+41], near_ahead[COLUMNS+41], near_ahead[41]})};
 
-    case (key_slice)
-        2'd1:    last_valid <= |(last_pick & ~dead_soon[42:41]);
-        2'd2:    last_valid <= |(last_pick & ~dead_soon[85:84]);
-        default: last_valid <= 1'b0;
-    endcase
-end
+always @(posedge clk)
+    late_ready <= {(key_rank[42*RANK_BITS+7 +: 4] >= threshold_now) & ~dead_ahead[42] & ~late_sent_first[1]
+                   & next_higher[45] & second_higher[44],
+                   (key_rank[41*RANK_BITS+7 +: 4] >= threshold_now) & ~dead_ahead[41] & ~late_sent_first[0]
+                   & next_higher[44] & second_higher[43] & ~next_higher[45]};
 
-// BEST TWO OF EACH HALF SLICE
-// Groups 0 to 6 and 7 to 13 are each sorted by comparing every pair. The
-// first is beaten by none, the second by exactly one.
-wire [GROUPS*ELEMENT_BITS-1:0] singles;
-reg  [2*2*ELEMENT_BITS-1:0]    halves;
+// COMPARE CYCLE
+// Elements 0 to 13 are the groups of the slice, 14 and 15 its columns 41
+// and 42, judged now in the ghost cycle of the next slice. A lower element
+// holds lower keys, so it wins a tie. Every pair is compared once. For
+// each element the others are taken in four quarters, and each quarter
+// registers whether none or exactly one of its elements beats it. The
+// element's own valid bit joins its last quarter.
+wire late_judged = key_valid & ~first_slice;
+wire [ELEMENTS-1:0] element_valid;
+wire [ELEMENTS*RANK_BITS-1:0] element_rank = {held_rank, group_rank};
+wire [ELEMENTS*ELEMENTS-1:0] beats;          // bit 16a + b: element a is valid and beats element b
+
+// Slice 0 of crossing n+2 reaches this cycle in the cycle after the merge
+// of crossing n, and slice 1 a cycle later. Their groups take those sends
+// from sent_long, and columns 41 and 42 of slice 0 likewise.
+wire [5:0] sent_recent = sent_long | sent_long_late;
+wire [1:0] late_sent_near = {|(sent_long[3:0] & {sender_near_late[7], sender_near_late[5],
+                                                 sender_near_late[3], sender_near_late[1]}),
+                             |(sent_long[3:0] & {sender_near_late[6], sender_near_late[4],
+                                                 sender_near_late[2], sender_near_late[0]})};
+
+assign element_valid[14] = late_judged & late_ready[0] & ~second_higher[2] & ~late_sent_near[0];
+assign element_valid[15] = late_judged & late_ready[1] & ~next_higher[3] & ~second_higher[3] & ~late_sent_near[1];
 
 generate
-    for (i = 0; i < GROUPS; i = i + 1) begin : single
-        assign singles[ELEMENT_BITS*i +: ELEMENT_BITS] =
-            {1'b0, single_valid[i], single_rank[RANK_BITS*i +: RANK_BITS], single_template[5*i +: 5], single_key[7*i +: 7]};
+    for (i = 0; i < GROUPS; i = i + 1) begin : group_valid
+        assign element_valid[i] = group_alive[i] & ~|(sent_recent & group_near[6*i +: 6]);
     end
 
-    for (i = 0; i < 2; i = i + 1) begin : half
-        wire [7*ELEMENT_BITS-1:0] member = singles[7*ELEMENT_BITS*i +: 7*ELEMENT_BITS];
-        wire [48:0] beats;             // bit 7a + b: member a beats member b
-        wire [6:0]  first;
-        wire [6:0]  second;
+    for (a = 0; a < ELEMENTS; a = a + 1) begin : compare_row
+        for (b = 0; b < ELEMENTS; b = b + 1) begin : compare_column
+            if (a == b || (a >= GROUPS && b >= GROUPS)) begin : never
+                assign beats[ELEMENTS*a+b] = 1'b0;
+            end else if (a < b) begin : lower
+                wire at_least = element_rank[RANK_BITS*a +: RANK_BITS] >= element_rank[RANK_BITS*b +: RANK_BITS];
 
-        for (a = 0; a < 7; a = a + 1) begin : row
-            for (b = 0; b < 7; b = b + 1) begin : column
-                if (a == b) begin : self
-                    assign beats[7*a+b] = 1'b0;
-                end else if (a < b) begin : left
-                    assign beats[7*a+b] = member[ELEMENT_BITS*a+SCORE_LOW +: 12] >= member[ELEMENT_BITS*b+SCORE_LOW +: 12];
-                end else begin : right
-                    assign beats[7*a+b] = ~beats[7*b+a];
-                end
+                assign beats[ELEMENTS*a+b] = element_valid[a] & at_least;
+                assign beats[ELEMENTS*b+a] = element_valid[b] & ~at_least;
             end
+        end
+    end
+endgenerate
 
-            wire [6:0] beaten = {beats[42+a], beats[35+a], beats[28+a], beats[21+a], beats[14+a], beats[7+a], beats[a]};
+reg [8*ELEMENTS-1:0]         quarters;        // per element: none and one of quarters 0 to 3
+reg [ELEMENTS*DATA_BITS-1:0] data_held;       // rank, template, key
 
-            assign first[a]  = ~|beaten;
-            assign second[a] = exactly_one(beaten);
+generate
+    for (b = 0; b < ELEMENTS; b = b + 1) begin : quarter
+        wire [ELEMENTS-2:0] others;
+
+        for (a = 0; a < ELEMENTS - 1; a = a + 1) begin : by
+            assign others[a] = beats[ELEMENTS*(a < b ? a : a + 1) + b];
+        end
+
+        for (a = 0; a < 3; a = a + 1) begin : part
+            wire [3:0] members = others[4*a +: 4];
+
+            always @(posedge clk) begin
+                quarters[8*b + 2*a]     <= (members == 4'd0);
+                quarters[8*b + 2*a + 1] <= (members == 4'd1) | (members == 4'd2) | (members == 4'd4) | (members == 4'd8);
+            end
+        end
+
+        wire [3:0] last_members = {element_valid[b], others[14:12]};
+
+        always @(posedge clk) begin
+            quarters[8*b + 6] <= (last_members == 4'd8);
+            quarters[8*b + 7] <= (last_members == 4'd9) | (last_members == 4'd10) | (last_members == 4'd12);
+        end
+    end
+
+    for (i = 0; i < ELEMENTS; i = i + 1) begin : hold
+        wire [4:0] template_number;
+        wire [6:0] key;
+
+        if (i < GROUPS) begin : group_element
+            localparam [5:0] COLUMN = 3 * i;
+
+            assign template_number = group_template[5*i +: 5];
+            assign key = ({7{group_pick[3*i]}} & key_of(compare_slice, COLUMN))
+                       | ({7{group_pick[3*i+1]}} & key_of(compare_slice, COLUMN + 6'd1))
+                       | ({7{group_pick[3*i+2]}} & key_of(compare_slice, COLUMN + 6'd2));
+        end else begin : late_element
+            localparam integer COLUMN = 41 + i - GROUPS;
+
+            assign template_number = held_template[5*(i-GROUPS) +: 5];
+            assign key             = key_of(compare_slice, COLUMN[5:0]);
         end
 
         always @(posedge clk)
-            halves[2*ELEMENT_BITS*i +: 2*ELEMENT_BITS] <= {pick_one({1'b0, second}, {{ELEMENT_BITS{1'b0}}, member}),
-                                                           pick_one({1'b0, first}, {{ELEMENT_BITS{1'b0}}, member})};
+            data_held[DATA_BITS*i +: DATA_BITS] <= {element_rank[RANK_BITS*i +: RANK_BITS], template_number, key};
     end
 endgenerate
 
-// BEST TWO OF THE SLICE
-// Columns 41 and 42, judged with the next slice, join here. Keys near a key
-// sent in the previous crossing are flagged on the way; the winner register
-// holds that crossing from the sort cycle of slice 1 on, and slice 0 is
-// flagged one cycle later.
-wire [1:0] sent_live = winner_found & {2{sent_stretch != 3'd0}};
+// CHOICE CYCLE
+// The first is beaten by no element, the second by exactly one.
+wire [ELEMENTS-1:0] first;
+wire [ELEMENTS-1:0] second;
+
+generate
+    for (b = 0; b < ELEMENTS; b = b + 1) begin : choose
+        wire [7:0] q = quarters[8*b +: 8];
+        wire none_low  = q[0] & q[2];
+        wire one_low   = (q[1] & q[2]) | (q[0] & q[3]);
+        wire none_high = q[4] & q[6];
+        wire one_high  = (q[5] & q[6]) | (q[4] & q[7]);
+
+        assign first[b]  = none_low & none_high;
+        assign second[b] = (one_low & none_high) | (none_low & one_high);
+    end
+endgenerate
+
+reg [DATA_BITS-1:0] first_data;
+reg [DATA_BITS-1:0] second_data;
+integer e;
+
+always @(*) begin
+    first_data  = {DATA_BITS{1'b0}};
+    second_data = {DATA_BITS{1'b0}};
+    for (e = 0; e < ELEMENTS; e = e + 1) begin
+        first_data  = first_data  | ({DATA_BITS{first[e]}}  & data_held[DATA_BITS*e +: DATA_BITS]);
+        second_data = second_data | ({DATA_BITS{second[e]}} & data_held[DATA_BITS*e +: DATA_BITS]);
+    end
+end
+
+reg [1:0]             slice_found;
+reg [2*RANK_BITS-1:0] slice_rank;
+
+always @(posedge clk) begin
+    slice_found    <= {|second, |first};
+    slice_rank     <= {second_data[DATA_BITS-1 -: RANK_BITS], first_data[DATA_BITS-1 -: RANK_BITS]};
+    slice_template <= {second_data[11:7], first_data[11:7]};
+    slice_key      <= {second_data[6:0], first_data[6:0]};
+end
+
+// MERGE OF THE SIX
+// The slice winners are held as entries 0 to 5 (2 * slice + place). Each
+// entry loses its place when it lies near a key sent in the previous
+// crossing, whose winners are registered from the cycle of slice 1 on.
+// Entries of one slice are already in order, entries of different slices
+// are compared as they arrive, and the cycle after slice 2 picks the best
+// two of the entries still in place.
+localparam integer ENTRIES = 6;
+
+reg  [3:0]             held_found;         // entries 0 to 3
+reg  [4*RANK_BITS-1:0] held_entry_rank;
+reg  [19:0]            held_entry_template;
+reg  [27:0]            held_entry_key;
+reg  [3:0]             held_removed;
+reg  [3:0]             early_at_least;     // bit 2p + q: rank of entry p at least that of entry 2 + q
+reg  [2:0]             crossing_stretch;
+reg  [1:0]             sent_found;         // winners of the previous crossing that make keys dead
+
+wire merge_first  = slice_valid && slice_index == 2'd0;
+wire merge_second = slice_valid && slice_index == 2'd1;
+wire merge_last   = slice_valid && slice_index == 2'd2;
 
 function removed_by_sent;
     input [6:0]  key;
@@ -320,263 +415,296 @@ function removed_by_sent;
     end
 endfunction
 
-wire [ELEMENT_BITS-1:0] a1 = halves[0 +: ELEMENT_BITS];
-wire [ELEMENT_BITS-1:0] a2 = halves[ELEMENT_BITS +: ELEMENT_BITS];
-wire [ELEMENT_BITS-1:0] b1 = halves[2*ELEMENT_BITS +: ELEMENT_BITS];
-wire [ELEMENT_BITS-1:0] b2 = halves[3*ELEMENT_BITS +: ELEMENT_BITS];
-wire [ELEMENT_BITS-1:0] q = {1'b0, last_valid, last_rank, last_template, last_key};
+wire [1:0] slice_removed = {removed_by_sent(slice_key[13:7], sent_found, winner_key),
+                            removed_by_sent(slice_key[6:0], sent_found, winner_key)};
 
-wire a1_b1 = a1[SCORE_HIGH:SCORE_LOW] >= b1[SCORE_HIGH:SCORE_LOW];
-wire a1_q  = a1[SCORE_HIGH:SCORE_LOW] >= q[SCORE_HIGH:SCORE_LOW];
-wire b1_q  = b1[SCORE_HIGH:SCORE_LOW] >= q[SCORE_HIGH:SCORE_LOW];
-wire a2_b1 = a2[SCORE_HIGH:SCORE_LOW] >= b1[SCORE_HIGH:SCORE_LOW];
-wire a2_q  = a2[SCORE_HIGH:SCORE_LOW] >= q[SCORE_HIGH:SCORE_LOW];
-wire a1_b2 = a1[SCORE_HIGH:SCORE_LOW] >= b2[SCORE_HIGH:SCORE_LOW];
-wire b2_q  = b2[SCORE_HIGH:SCORE_LOW] >= q[SCORE_HIGH:SCORE_LOW];
+always @(posedge clk) begin
+    if (merge_first) begin
+        held_found[1:0]                        <= slice_found;
+        held_entry_rank[0 +: 2*RANK_BITS]      <= slice_rank;
+        held_entry_template[0 +: 10]           <= slice_template;
+        held_entry_key[0 +: 14]                <= slice_key;
+    end
 
-wire first_a = a1_b1 & a1_q;
-wire first_b = ~a1_b1 & b1_q;
-wire first_q = ~first_a & ~first_b;
+    if (merge_second) begin
+        held_found[3:2]                        <= slice_found;
+        held_entry_rank[2*RANK_BITS +: 2*RANK_BITS] <= slice_rank;
+        held_entry_template[10 +: 10]          <= slice_template;
+        held_entry_key[14 +: 14]               <= slice_key;
+        held_removed <= {slice_removed, removed_by_sent(held_entry_key[13:7], sent_found, winner_key),
+                         removed_by_sent(held_entry_key[6:0], sent_found, winner_key)};
+        early_at_least <= {held_entry_rank[RANK_BITS +: RANK_BITS] >= slice_rank[RANK_BITS +: RANK_BITS],
+                           held_entry_rank[RANK_BITS +: RANK_BITS] >= slice_rank[0 +: RANK_BITS],
+                           held_entry_rank[0 +: RANK_BITS] >= slice_rank[RANK_BITS +: RANK_BITS],
+                           held_entry_rank[0 +: RANK_BITS] >= slice_rank[0 +: RANK_BITS]};
+    end
 
-// Sources a1, a2, b1, b2, q
-wire [4:0] take_first  = {first_q, 1'b0, first_b, 1'b0, first_a};
-wire [4:0] take_second = {(first_a & ~(a2_b1 & a2_q) & ~(~a2_b1 & b1_q)) | (first_b & ~(a1_b2 & a1_q) & ~(~a1_b2 & b2_q)),
-                          first_b & ~a1_b2 & b2_q,
-                          (first_a & ~a2_b1 & b1_q) | (first_q & ~a1_b1),
-                          first_a & a2_b1 & a2_q,
-                          (first_b & a1_b2 & a1_q) | (first_q & a1_b1)};
+    if (merge_last)
+        crossing_stretch <= stretch;
+end
 
-wire [5*ELEMENT_BITS-1:0] sources;
+// Entry in place and rank order for the cycle of slice 2. ahead[6j + k]
+// is set when entry j is in place and ranks before entry k.
+wire [ENTRIES-1:0]         in_place = {slice_found & ~slice_removed, held_found & ~held_removed};
+wire [4*2-1:0]             late_at_least;    // bit 2p + q: rank of entry p at least that of entry 4 + q
+wire [ENTRIES*ENTRIES-1:0] ahead;
 
 generate
-    for (i = 0; i < 5; i = i + 1) begin : flag
-        wire [ELEMENT_BITS-1:0] element = (i == 0) ? a1 : (i == 1) ? a2 : (i == 2) ? b1 : (i == 3) ? b2 : q;
+    for (a = 0; a < 4; a = a + 1) begin : against_last
+        for (b = 0; b < 2; b = b + 1) begin : place
+            assign late_at_least[2*a+b] = held_entry_rank[RANK_BITS*a +: RANK_BITS] >= slice_rank[RANK_BITS*b +: RANK_BITS];
+        end
+    end
 
-        assign sources[ELEMENT_BITS*i +: ELEMENT_BITS] =
-            {element[REMOVED] | removed_by_sent(element[6:0], sent_live, winner_key), element[REMOVED-1:0]};
+    for (a = 0; a < ENTRIES; a = a + 1) begin : ahead_row
+        for (b = 0; b < ENTRIES; b = b + 1) begin : ahead_column
+            if (a == b) begin : self
+                assign ahead[ENTRIES*a+b] = 1'b0;
+            end else if (a / 2 == b / 2) begin : same_slice
+                assign ahead[ENTRIES*a+b] = in_place[a] & (a < b);
+            end else if (a < 2 && b < 4) begin : early_pair
+                assign ahead[ENTRIES*a+b] = in_place[a] & early_at_least[2*a+b-2];
+            end else if (b < 2 && a < 4) begin : early_pair_reversed
+                assign ahead[ENTRIES*a+b] = in_place[a] & ~early_at_least[2*b+a-2];
+            end else if (b >= 4) begin : before_last
+                assign ahead[ENTRIES*a+b] = in_place[a] & late_at_least[2*a+b-4];
+            end else begin : last_before
+                assign ahead[ENTRIES*a+b] = in_place[a] & ~late_at_least[2*b+a-4];
+            end
+        end
     end
 endgenerate
 
-wire [ELEMENT_BITS-1:0] best_first  = pick_one({3'b000, take_first}, {{3*ELEMENT_BITS{1'b0}}, sources});
-wire [ELEMENT_BITS-1:0] best_second = pick_one({3'b000, take_second}, {{3*ELEMENT_BITS{1'b0}}, sources});
-
-reg [1:0]             slice_found;
-reg [1:0]             slice_removed;
-reg [2*RANK_BITS-1:0] slice_rank;
+reg                        pick_valid;
+reg [ENTRIES*ENTRIES-1:0]  ahead_held;
+reg [ENTRIES-1:0]          in_place_held;
+reg [2*RANK_BITS-1:0]      last_rank;
+reg [9:0]                  last_template;
+reg [13:0]                 last_key;
 
 always @(posedge clk) begin
-    slice_found    <= {best_second[SCORE_HIGH], best_first[SCORE_HIGH]};
-    slice_removed  <= {best_second[REMOVED], best_first[REMOVED]};
-    slice_rank     <= {best_second[SCORE_HIGH-1:SCORE_LOW], best_first[SCORE_HIGH-1:SCORE_LOW]};
-    slice_template <= {best_second[11:7], best_first[11:7]};
-    slice_key      <= {best_second[6:0], best_first[6:0]};
+    if (rst)
+        pick_valid <= 1'b0;
+    else
+        pick_valid <= merge_last;
+
+    ahead_held    <= ahead;
+    in_place_held <= in_place;
+    last_rank     <= slice_rank;
+    last_template <= slice_template;
+    last_key      <= slice_key;
 end
 
-// MERGE OF THE SIX
-// Slices 0 and 1 are merged in the cycle after slice 1 is sorted, and that
-// pair with slice 2 in the next. A list is a slice's place 0 and place 1,
-// and a list with lower keys wins a tie. Removed keys are skipped without
-// moving the third key of their slice up.
-function [7:0] merge_lists;                  // one-hot first and second of a1, a2, b1, b2
-    input [3:0]             valid;
-    input [2*RANK_BITS-1:0] left_rank;
-    input [2*RANK_BITS-1:0] right_rank;
-    reg   ge11, ge12, ge21, ge22;
-    reg   [2:0] against_a1, against_a2, against_b1, against_b2;
-    begin
-        ge11 = left_rank[RANK_BITS-1:0] >= right_rank[RANK_BITS-1:0];
-        ge12 = left_rank[RANK_BITS-1:0] >= right_rank[2*RANK_BITS-1:RANK_BITS];
-        ge21 = left_rank[2*RANK_BITS-1:RANK_BITS] >= right_rank[RANK_BITS-1:0];
-        ge22 = left_rank[2*RANK_BITS-1:RANK_BITS] >= right_rank[2*RANK_BITS-1:RANK_BITS];
-        against_a1 = {1'b0, valid[3] & ~ge12, valid[2] & ~ge11};
-        against_a2 = {valid[0], valid[3] & ~ge22, valid[2] & ~ge21};
-        against_b1 = {1'b0, valid[1] & ge21, valid[0] & ge11};
-        against_b2 = {valid[2], valid[1] & ge22, valid[0] & ge12};
-        merge_lists[3:0] = valid & {against_b2 == 3'd0, against_b1 == 3'd0, against_a2 == 3'd0, against_a1 == 3'd0};
-        merge_lists[7:4] = valid & {exactly_one({4'd0, against_b2}), exactly_one({4'd0, against_b1}),
-                                    exactly_one({4'd0, against_a2}), exactly_one({4'd0, against_a1})};
-    end
-endfunction
-
-reg [1:0]             early_found;        // slice 0 until slices 0 and 1 are merged
-reg [1:0]             early_removed;
-reg [2*RANK_BITS-1:0] early_rank;
-reg [9:0]             early_template;
-reg [13:0]            early_key;
-reg [1:0]             pair_found;         // best two of slices 0 and 1
-reg [2*RANK_BITS-1:0] pair_rank;
-reg [9:0]             pair_template;
-reg [13:0]            pair_key;
-reg [5:0]             pair_source;
-
-wire [1:0] first_removed = {removed_by_sent(slice_key[13:7], sent_live, winner_key),
-                            removed_by_sent(slice_key[6:0], sent_live, winner_key)};
-
-wire [7:0] pair_pick  = merge_lists({slice_found & ~slice_removed, early_found & ~early_removed}, early_rank, slice_rank);
-wire [7:0] final_pick = merge_lists({slice_found & ~slice_removed, pair_found}, pair_rank, slice_rank);
-
-function [26:0] take_entry;                   // found, rank, template, key, source
-    input [3:0]             one_hot;
-    input [2*RANK_BITS-1:0] left_rank;
-    input [9:0]             left_template;
-    input [13:0]            left_key;
-    input [5:0]             left_source;
-    input [2*RANK_BITS-1:0] right_rank;
-    input [9:0]             right_template;
-    input [13:0]            right_key;
-    input [5:0]             right_source;
-    integer e;
-    reg [4*RANK_BITS-1:0] ranks;
-    reg [19:0] templates;
-    reg [27:0] keys;
-    reg [11:0] source_list;
-    begin
-        ranks = {right_rank, left_rank};
-        templates = {right_template, left_template};
-        keys = {right_key, left_key};
-        source_list = {right_source, left_source};
-        take_entry = 27'd0;
-        for (e = 0; e < 4; e = e + 1)
-            take_entry = take_entry | ({27{one_hot[e]}} & {1'b1, ranks[RANK_BITS*e +: RANK_BITS], templates[5*e +: 5],
-                                                           keys[7*e +: 7], source_list[3*e +: 3]});
-    end
-endfunction
-
-wire [26:0] pair_first   = take_entry(pair_pick[3:0], early_rank, early_template, early_key, 6'o10,
-                                      slice_rank, slice_template, slice_key, 6'o32);
-wire [26:0] pair_second  = take_entry(pair_pick[7:4], early_rank, early_template, early_key, 6'o10,
-                                      slice_rank, slice_template, slice_key, 6'o32);
-wire [26:0] final_first  = take_entry(final_pick[3:0], pair_rank, pair_template, pair_key, pair_source,
-                                      slice_rank, slice_template, slice_key, 6'o54);
-wire [26:0] final_second = take_entry(final_pick[7:4], pair_rank, pair_template, pair_key, pair_source,
-                                      slice_rank, slice_template, slice_key, 6'o54);
-
-wire merge_now = slice_valid && slice_index == 2'd2;
-
-// Keys 0 to 41 near a sent key. Only slices 0 and 1 can send such a key,
-// so this is formed from the pair here, for the ghost cycle of slice 0 two
-// crossings on, which comes before the full mask is ready.
-reg  [41:0] near_first_slice;
-wire [41:0] near_pair_first;
-wire [41:0] near_pair_second;
+// Best two of the entries still in place
+wire [ENTRIES-1:0] pick_first;
+wire [ENTRIES-1:0] pick_second;
 
 generate
-    for (i = 0; i < 42; i = i + 1) begin : pair_near
-        assign near_pair_first[i]  = pair_found[0] & near_fixed(pair_key[6:0], i);
-        assign near_pair_second[i] = pair_found[1] & near_fixed(pair_key[13:7], i);
+    for (b = 0; b < ENTRIES; b = b + 1) begin : pick_entry
+        wire [ENTRIES-1:0] behind;
+
+        for (a = 0; a < ENTRIES; a = a + 1) begin : by
+            assign behind[a] = ahead_held[ENTRIES*a+b];
+        end
+
+        assign pick_first[b]  = in_place_held[b] & (behind == {ENTRIES{1'b0}});
+        assign pick_second[b] = in_place_held[b] & exactly_one(behind);
     end
 endgenerate
 
-always @(posedge clk)
-    if (merge_now)
-        near_first_slice <= ({42{final_pick[0] | final_pick[4]}} & near_pair_first)
-                          | ({42{final_pick[1] | final_pick[5]}} & near_pair_second);
+wire [ENTRIES*RANK_BITS-1:0] entry_rank     = {last_rank, held_entry_rank};
+wire [ENTRIES*5-1:0]         entry_template = {last_template, held_entry_template};
+wire [ENTRIES*7-1:0]         entry_key      = {last_key, held_entry_key};
 
-always @(posedge clk) begin
-    if (slice_valid && slice_index == 2'd0) begin
-        early_found    <= slice_found;
-        early_removed  <= first_removed;
-        early_rank     <= slice_rank;
-        early_template <= slice_template;
-        early_key      <= slice_key;
+// Rank, template, key and entry number of a one-hot choice
+function [RANK_BITS+14:0] take_entry;
+    input [ENTRIES-1:0]           choice;
+    input [ENTRIES*RANK_BITS-1:0] ranks;
+    input [ENTRIES*5-1:0]         templates;
+    input [ENTRIES*7-1:0]         keys;
+    integer n;
+    begin
+        take_entry = {(RANK_BITS+15){1'b0}};
+        for (n = 0; n < ENTRIES; n = n + 1) begin
+            take_entry = take_entry | ({(RANK_BITS+15){choice[n]}}
+                       & {ranks[RANK_BITS*n +: RANK_BITS], templates[5*n +: 5], keys[7*n +: 7], n[2:0]});
+        end
     end
+endfunction
 
-    if (slice_valid && slice_index == 2'd1) begin
-        pair_found    <= {pair_second[26], pair_first[26]};
-        pair_rank     <= {pair_second[25:15], pair_first[25:15]};
-        pair_template <= {pair_second[14:10], pair_first[14:10]};
-        pair_key      <= {pair_second[9:3], pair_first[9:3]};
-        pair_source   <= {pair_second[2:0], pair_first[2:0]};
-    end
-end
+wire [RANK_BITS+14:0] take_first  = take_entry(pick_first, entry_rank, entry_template, entry_key);
+wire [RANK_BITS+14:0] take_second = take_entry(pick_second, entry_rank, entry_template, entry_key);
+
+wire long_stretch = crossing_stretch[2] | crossing_stretch[1];
 
 always @(posedge clk) begin
     if (rst) begin
         winners_valid <= 1'b0;
         winner_found  <= 2'b00;
+        sent_found    <= 2'b00;
+        sent_long     <= 6'd0;
+        sent_any      <= 6'd0;
     end else begin
-        winners_valid <= merge_now;
-        if (merge_now)
-            winner_found <= {final_second[26], final_first[26]};
+        winners_valid <= pick_valid;
+        sent_long     <= {6{pick_valid & long_stretch}} & (pick_first | pick_second);
+        sent_any      <= {6{pick_valid}} & (pick_first | pick_second);
+        if (pick_valid) begin
+            winner_found <= {|pick_second, |pick_first};
+            sent_found   <= {|pick_second, |pick_first} & {2{crossing_stretch != 3'd0}};
+        end
     end
 
-    if (merge_now) begin
-        winner_key      <= {final_second[9:3], final_first[9:3]};
-        winner_template <= {final_second[14:10], final_first[14:10]};
-        winner_rank     <= {final_second[25:15], final_first[25:15]};
-        winner_source   <= {final_second[2:0], final_first[2:0]};
-        sent_stretch    <= stretch;
+    if (pick_valid) begin
+        winner_rank     <= {take_second[RANK_BITS+14 -: RANK_BITS], take_first[RANK_BITS+14 -: RANK_BITS]};
+        winner_template <= {take_second[14:10], take_first[14:10]};
+        winner_key      <= {take_second[9:3], take_first[9:3]};
+        winner_source   <= {take_second[2:0], take_first[2:0]};
     end
 end
 
+// Keys near each slice winner, for the dead masks of crossing n+2. Each
+// mask covers only the keys its entry can reach.
+function [KEYS-1:0] near_mask;
+    input [6:0] key;
+    input       found;
+    input integer low;
+    input integer high;
+    integer k;
+    begin
+        for (k = 0; k < KEYS; k = k + 1)
+            near_mask[k] = found && k >= low && k <= high && near_key(k[6:0], key);
+    end
+endfunction
+
+always @(posedge clk) begin
+    if (merge_first)
+        entry_near[0 +: 2*KEYS] <= {near_mask(slice_key[13:7], slice_found[1], 0, 44),
+                                    near_mask(slice_key[6:0], slice_found[0], 0, 44)};
+    if (merge_second)
+        entry_near[2*KEYS +: 2*KEYS] <= {near_mask(slice_key[13:7], slice_found[1], 41, 87),
+                                         near_mask(slice_key[6:0], slice_found[0], 41, 87)};
+    if (merge_last)
+        entry_near[4*KEYS +: 2*KEYS] <= {near_mask(slice_key[13:7], slice_found[1], 84, 127),
+                                         near_mask(slice_key[6:0], slice_found[0], 84, 127)};
+    sender_near_late <= {entry_near[3*KEYS+41 +: 2], entry_near[2*KEYS+41 +: 2],
+                         entry_near[KEYS+41 +: 2], entry_near[41 +: 2]};
+    entry_near_late  <= {entry_near[KEYS +: 45], entry_near[0 +: 45]};
+end
+
 // DEAD TIME
-// remaining[k] counts the crossings in which key k is dead, after the last
-// update. A key near a key sent at crossing n is dead from n+1 to n+stretch,
-// and a dead time already running is never shortened. The sends of crossing
-// n reach the counters two cycles after winners_valid. Until then the ghost
-// cycles of crossing n+2 take them from the near masks directly: the
-// merge cycle's mask for slice 0, then the full mask for slice 1. This
-// relies on a crossing every three cycles, as the pattern array delivers.
+// remaining[k] counts the crossings after the last update in which key k
+// is dead. A key near a key sent at crossing n is dead from n+1 to
+// n+stretch, and a dead time already running is never shortened. The
+// sends of crossing n are counted two cycles after winners_valid, after
+// the ghost cycles of all three slices of crossing n+2.
+//
+// The dead mask of a slice is registered in the cycle before its ghost
+// cycle. For slice 0 of crossing n+2 that is the update cycle of crossing
+// n-1, so it takes a count of four or more, or a key near a send of
+// crossing n-1 with a stretch of three or more. Slices 1 and 2 see the
+// counts up to crossing n-1 and take a count of three or more. Slice 2
+// also takes the sends of crossing n with a stretch of two or more, and
+// slices 0 and 1 take those sends later, through group_near and
+// late_ready. This relies on a crossing every three cycles, as the
+// pattern array delivers.
 reg  [3*KEYS-1:0] remaining;
-reg  [KEYS-1:0]   near_sent;
+reg  [KEYS-1:0]   near_sent;     // keys near a send of the last crossing
 reg               apply;
-wire [KEYS+3:0]   sent_hot;      // sent keys, offset by two
-wire              longest = sent_stretch[2] | sent_stretch[1];
+wire [KEYS-1:0]   near_now;
+wire [KEYS-1:0]   count_dead;    // four or more in slice 0, three or more elsewhere
+reg               sent_recorded; // near_sent holds a crossing since the reset
+
+wire stretch_three = sent_recorded & (crossing_stretch[2] | (crossing_stretch[1] & crossing_stretch[0]));
+
+always @(posedge clk)
+    if (rst) begin
+        apply         <= 1'b0;
+        sent_recorded <= 1'b0;
+    end else begin
+        apply         <= winners_valid;
+        sent_recorded <= sent_recorded | winners_valid;
+    end
 
 always @(posedge clk)
     if (rst)
-        apply <= 1'b0;
+        sent_long_late <= 6'd0;
     else
-        apply <= winners_valid;
+        sent_long_late <= sent_long;
 
 generate
-    for (i = 0; i < KEYS + 4; i = i + 1) begin : decode
-        if (i < 2 || i >= KEYS + 2) begin : outside
-            assign sent_hot[i] = 1'b0;
-        end else begin : key
-            wire [7:0] number = i - 2;
+    // Keys near a send, from the slice winner masks. Masks 0 and 1 have
+    // been replaced by the next crossing, so their copies are used.
+    for (i = 0; i < KEYS; i = i + 1) begin : sent_near
+        wire [5:0] reach;
 
-            assign sent_hot[i] = (winner_found[0] & ({1'b0, winner_key[6:0]} == number))
-                               | (winner_found[1] & ({1'b0, winner_key[13:7]} == number));
+        if (i < 45) begin : with_first
+            assign reach = {entry_near[5*KEYS+i], entry_near[4*KEYS+i], entry_near[3*KEYS+i],
+                            entry_near[2*KEYS+i], entry_near_late[45+i], entry_near_late[i]};
+        end else begin : without_first
+            assign reach = {entry_near[5*KEYS+i], entry_near[4*KEYS+i], entry_near[3*KEYS+i],
+                            entry_near[2*KEYS+i], 2'b00};
         end
+
+        assign near_now[i] = |(sent_any & reach);
     end
 
     for (i = 0; i < KEYS; i = i + 1) begin : dead
         wire [2:0] count = remaining[3*i +: 3];
         wire [2:0] lower;              // count less one, never below zero
-        wire longer;                   // sent_stretch above lower
-        wire early;
+        wire longer;                   // crossing_stretch above lower
 
         // Written as gates rather than arithmetic, so that 128 copies do
         // not each take a carry chain.
         assign lower = {count[2] & (count[1] | count[0]),
                         (count[1] & count[0]) | (count[2] & ~count[1] & ~count[0]),
                         ~count[0] & (count[2] | count[1])};
-        assign longer = (sent_stretch[2] & ~lower[2])
-                      | ((sent_stretch[2] ~^ lower[2]) & ((sent_stretch[1] & ~lower[1])
-                      | ((sent_stretch[1] ~^ lower[1]) & sent_stretch[0] & ~lower[0])));
-
-        if (i < 42) begin : first_slice
-            assign early = near_first_slice[i];
-        end else begin : later_slices
-            assign early = 1'b0;
+        assign longer = (crossing_stretch[2] & ~lower[2])
+                      | ((crossing_stretch[2] ~^ lower[2]) & ((crossing_stretch[1] & ~lower[1])
+                      | ((crossing_stretch[1] ~^ lower[1]) & crossing_stretch[0] & ~lower[0])));
+        if (i < COLUMNS) begin : first_slice_key
+            assign count_dead[i] = count[2] | (near_sent[i] & stretch_three);
+        end else begin : later_slice_key
+            assign count_dead[i] = count[2] | (count[1] & count[0]);
         end
-
-        assign dead_soon[i] = winners_valid ? count[2] | (count[1] & count[0]) | (early & longest)
-                            : apply         ? count[2] | (count[1] & count[0]) | (near_sent[i] & longest)
-                            :                 count[2] | count[1];
 
         always @(posedge clk) begin
             if (winners_valid)
-                near_sent[i] <= |sent_hot[i +: 5];
+                near_sent[i] <= near_now[i];
 
             if (rst)
                 remaining[3*i +: 3] <= 3'd0;
             else if (apply)
-                remaining[3*i +: 3] <= (near_sent[i] && longer) ? sent_stretch : lower;
+                remaining[3*i +: 3] <= (near_sent[i] && longer) ? crossing_stretch : lower;
         end
     end
 endgenerate
+
+// Masks for the slice after the one in the ghost cycle
+wire [COLUMNS-1:0] sent_last_slice;      // keys 86 to 127 near a send of crossing n
+
+generate
+    for (i = 0; i < COLUMNS; i = i + 1) begin : next_slice
+        if (i < COLUMNS - 1) begin : last_key
+            assign sent_last_slice[i] = |(sent_long & {entry_near[5*KEYS+86+i], entry_near[4*KEYS+86+i],
+                                                       entry_near[3*KEYS+86+i], entry_near[2*KEYS+86+i], 2'b00});
+        end else begin : beyond
+            assign sent_last_slice[i] = 1'b0;
+        end
+
+        for (a = 0; a < 6; a = a + 1) begin : sender
+            always @(posedge clk)
+                near_ahead[COLUMNS*a + i] <= (key_slice == 2'd0) ? entry_near[KEYS*a + COLUMNS + i]
+                                                                 : entry_near[KEYS*a + i];
+        end
+    end
+endgenerate
+
+always @(posedge clk)
+    case (key_slice)
+        2'd2:    dead_ahead <= count_dead[42:0];
+        2'd0:    dead_ahead <= count_dead[85:43];
+        default: dead_ahead <= {1'b0, count_dead[127:86]} | sent_last_slice;
+    endcase
 
 endmodule
 

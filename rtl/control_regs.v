@@ -84,10 +84,10 @@ module control_regs (
     assign bus_rdata = answer_data;
 
     // REGISTER WRITES
-    // The settings survive a loss of the crossing PLL. A write in progress
-    // when clk120 stops is done by the first edge after it returns, with its
-    // data still held by the master, and the bus decoder forwards no new
-    // request until rst120 ends.
+    // The settings survive a loss of the crossing PLL. The bus decoder
+    // stops every request as soon as rst120 rises and forwards none until
+    // it ends, so no write is enabled while clk120 is stopped or when it
+    // comes back.
     wire write = request & bus_write;
 
     always @(posedge clk or posedge rst) begin

@@ -145,9 +145,15 @@ module lane_bridge #(
 
     // COMMAND, CLK120 SIDE
     // The code and lane mask are held from the toggle until the answer, and
-    // are read in sclk two cycles after the toggle has crossed.
+    // are read in sclk two cycles after the toggle has crossed. A command
+    // that finds the side restarting its sclk waits for it up to 384 cycles,
+    // which covers two restarts, and is then answered with an error.
+    localparam [8:0] WAIT_LIMIT = 9'd383;
+
     reg             command_toggle;
     reg             command_pending;
+    reg             command_waiting;
+    reg [8:0]       wait_count;
     reg [1:0]       held_code;
     reg [LANES-1:0] held_lanes;
     reg             command_ack_meta;
@@ -158,6 +164,8 @@ module lane_bridge #(
         if (rst120) begin
             command_toggle   <= 1'b0;
             command_pending  <= 1'b0;
+            command_waiting  <= 1'b0;
+            wait_count       <= 9'd0;
             held_code        <= 2'd0;
             held_lanes       <= {LANES{1'b0}};
             command_ack_meta <= 1'b0;
@@ -179,15 +187,27 @@ module lane_bridge #(
                 end
             end
 
-            if (command_request && !command_pending) begin
+            if (command_request && !command_pending && !command_waiting) begin
+                held_code  <= command_code;
+                held_lanes <= command_lanes;
                 if (refuse) begin
-                    command_done  <= 1'b1;
-                    command_error <= 1'b1;
+                    command_waiting <= 1'b1;
+                    wait_count      <= WAIT_LIMIT;
                 end else begin
-                    held_code       <= command_code;
-                    held_lanes      <= command_lanes;
                     command_toggle  <= ~command_toggle;
                     command_pending <= 1'b1;
+                end
+            end else if (command_waiting) begin
+                if (!refuse) begin
+                    command_waiting <= 1'b0;
+                    command_toggle  <= ~command_toggle;
+                    command_pending <= 1'b1;
+                end else if (wait_count == 9'd0) begin
+                    command_waiting <= 1'b0;
+                    command_done    <= 1'b1;
+                    command_error   <= 1'b1;
+                end else begin
+                    wait_count <= wait_count - 9'd1;
                 end
             end else if (command_pending && !side_in_reset && command_ack_sync == command_toggle) begin
                 command_pending <= 1'b0;

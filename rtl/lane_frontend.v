@@ -53,6 +53,50 @@ module lane_frontend (
     output wire         [31:0]  sclk_restarts    // left in bits 15:0
 );
 
+    // SIDE RESETS
+    // A host side reset is held for 16 cycles and joins the side's own reset
+    // ahead of a synchronizer, so the sclk logic of the side is released on
+    // its own clock once the restarted divider runs.
+    reg  [1:0] side_reset_write;         // clk120 pulse, bit 0 left
+    reg  [3:0] left_reset_count;
+    reg  [3:0] right_reset_count;
+    reg        left_reset_hold;
+    reg        right_reset_hold;
+    wire       left_rst;
+    wire       right_rst;
+
+    always @(posedge clk120 or posedge rst120) begin
+        if (rst120) begin
+            left_reset_count  <= 4'd0;
+            right_reset_count <= 4'd0;
+            left_reset_hold   <= 1'b0;
+            right_reset_hold  <= 1'b0;
+        end else begin
+            if (side_reset_write[0])
+                left_reset_count <= 4'd15;
+            else if (left_reset_count != 4'd0)
+                left_reset_count <= left_reset_count - 4'd1;
+            if (side_reset_write[1])
+                right_reset_count <= 4'd15;
+            else if (right_reset_count != 4'd0)
+                right_reset_count <= right_reset_count - 4'd1;
+            left_reset_hold  <= side_reset_write[0] || (left_reset_count > 4'd1);
+            right_reset_hold <= side_reset_write[1] || (right_reset_count > 4'd1);
+        end
+    end
+
+    reset_sync left_reset_sync (
+        .clk         (sclk_left),
+        .async_reset (sclk_left_rst | left_reset_hold),
+        .reset       (left_rst)
+    );
+
+    reset_sync right_reset_sync (
+        .clk         (sclk_right),
+        .async_reset (sclk_right_rst | right_reset_hold),
+        .reset       (right_rst)
+    );
+
     // SIDE CLOCK PHASE
     wire left_hold_120;
     wire right_hold_120;
@@ -63,7 +107,8 @@ module lane_frontend (
         .clk120        (clk120),
         .rst120        (rst120),
         .sclk          (sclk_left),
-        .sclk_rst      (sclk_left_rst),
+        .sclk_rst      (left_rst),
+        .restart       (side_reset_write[0]),
         .eclk_stop     (eclk_stop_left),
         .divider_reset (sclk_divider_reset_left),
         .side_hold     (left_hold_120),
@@ -75,7 +120,8 @@ module lane_frontend (
         .clk120        (clk120),
         .rst120        (rst120),
         .sclk          (sclk_right),
-        .sclk_rst      (sclk_right_rst),
+        .sclk_rst      (right_rst),
+        .restart       (side_reset_write[1]),
         .eclk_stop     (eclk_stop_right),
         .divider_reset (sclk_divider_reset_right),
         .side_hold     (right_hold_120),
@@ -127,7 +173,7 @@ module lane_frontend (
                 .lane_pin           (lane_p[l]),
                 .eclk               (right ? eclk_right : eclk_left),
                 .sclk               (right ? sclk_right : sclk_left),
-                .sclk_rst           (right ? sclk_right_rst : sclk_left_rst),
+                .sclk_rst           (right ? right_rst : left_rst),
                 .deserializer_reset (right ? sclk_divider_reset_right : sclk_divider_reset_left),
                 .side_hold          (right ? right_hold : left_hold),
                 .train_start        (train_start[l]),
@@ -159,7 +205,7 @@ module lane_frontend (
     // EYE SEARCH, ONE PER SIDE
     lane_search #(.LANES(16)) left_search (
         .sclk           (sclk_left),
-        .rst            (sclk_left_rst),
+        .rst            (left_rst),
         .request        (search_request[15:0]),
         .request_reason (search_reason[31:0]),
         .mask           (search_mask[191:0]),
@@ -175,7 +221,7 @@ module lane_frontend (
 
     lane_search #(.LANES(16)) right_search (
         .sclk           (sclk_right),
-        .rst            (sclk_right_rst),
+        .rst            (right_rst),
         .request        (search_request[31:16]),
         .request_reason (search_reason[63:32]),
         .mask           (search_mask[383:192]),
@@ -190,14 +236,14 @@ module lane_frontend (
     );
 
     // SLOT READ SETTINGS
-    // The read phases, the offset and the mask are taken in phase 2 and held
-    // for the whole next crossing, so a write in mid-crossing never splits
-    // one crossing's reads. A read phase of 3 is read as 2.
+    // The read phases and the offset are taken in phase 2 and held for the
+    // whole next crossing, so a write in mid-crossing never splits one
+    // crossing's reads. A read phase of 3 is read as 2. The lane mask is
+    // applied by the slot buffers in the cycle before lanes_valid.
     reg [1:0]  left_phase_used;
     reg [1:0]  right_phase_used;
     reg [1:0]  last_phase_used;
     reg [1:0]  offset_used;
-    reg [31:0] mask_used;
 
     wire [1:0] left_phase_limited  = (left_read_phase  == 2'd3) ? 2'd2 : left_read_phase;
     wire [1:0] right_phase_limited = (right_read_phase == 2'd3) ? 2'd2 : right_read_phase;
@@ -208,14 +254,12 @@ module lane_frontend (
             right_phase_used <= 2'd0;
             last_phase_used  <= 2'd0;
             offset_used      <= 2'd0;
-            mask_used        <= 32'd0;
         end else if (phase == 2'd2) begin
             left_phase_used  <= left_phase_limited;
             right_phase_used <= right_phase_limited;
             last_phase_used  <= (left_phase_limited > right_phase_limited) ? left_phase_limited
                                                                            : right_phase_limited;
             offset_used      <= lane_crossing_offset;
-            mask_used        <= lane_mask;
         end
     end
 
@@ -225,11 +269,13 @@ module lane_frontend (
                                            : bx[1:0] + offset_used;
 
     // Both sides' words are presented in the cycle after the later read.
+    wire last_read = (phase == last_phase_used);
+
     always @(posedge clk120 or posedge rst120) begin
         if (rst120)
             lanes_valid <= 1'b0;
         else
-            lanes_valid <= (phase == last_phase_used);
+            lanes_valid <= last_read;
     end
 
     // BRIDGES AND SLOT BUFFERS
@@ -240,7 +286,7 @@ module lane_frontend (
     wire [31:0] read_bad;
     wire [31:0] read_slot_error;
     wire [63:0] write_phase;
-    wire [31:0] lane_enable = locked_120 & ~mask_used & {{16{right_ready}}, {16{left_ready}}};
+    wire [31:0] lane_enable = locked_120 & {{16{right_ready}}, {16{left_ready}}};
 
     reg         command_request_left;
     reg         command_request_right;
@@ -264,7 +310,7 @@ module lane_frontend (
         .clk120            (clk120),
         .rst120            (rst120),
         .sclk              (sclk_left),
-        .sclk_rst          (sclk_left_rst),
+        .sclk_rst          (left_rst),
         .side_ready        (left_ready),
         .side_hold_120     (left_hold_120),
         .command_request   (command_request_left),
@@ -296,7 +342,7 @@ module lane_frontend (
         .clk120            (clk120),
         .rst120            (rst120),
         .sclk              (sclk_right),
-        .sclk_rst          (sclk_right_rst),
+        .sclk_rst          (right_rst),
         .side_ready        (right_ready),
         .side_hold_120     (right_hold_120),
         .command_request   (command_request_right),
@@ -326,7 +372,7 @@ module lane_frontend (
 
     lane_slots #(.LANES(16)) left_slots (
         .sclk            (sclk_left),
-        .sclk_rst        (sclk_left_rst),
+        .sclk_rst        (left_rst),
         .write_strobe    (word_strobe[15:0]),
         .write_slot      (word_slot[31:0]),
         .write_word      (word[191:0]),
@@ -339,6 +385,8 @@ module lane_frontend (
         .slot_next       (slot_next),
         .lane_locked     (locked_120[15:0]),
         .lane_enable     (lane_enable[15:0]),
+        .present         (last_read),
+        .lane_mask       (lane_mask[15:0]),
         .read_word       (lane_words[191:0]),
         .read_used       (lane_used[15:0]),
         .read_bad        (read_bad[15:0]),
@@ -348,7 +396,7 @@ module lane_frontend (
 
     lane_slots #(.LANES(16)) right_slots (
         .sclk            (sclk_right),
-        .sclk_rst        (sclk_right_rst),
+        .sclk_rst        (right_rst),
         .write_strobe    (word_strobe[31:16]),
         .write_slot      (word_slot[63:32]),
         .write_word      (word[383:192]),
@@ -361,6 +409,8 @@ module lane_frontend (
         .slot_next       (slot_next),
         .lane_locked     (locked_120[31:16]),
         .lane_enable     (lane_enable[31:16]),
+        .present         (last_read),
+        .lane_mask       (lane_mask[31:16]),
         .read_word       (lane_words[383:192]),
         .read_used       (lane_used[31:16]),
         .read_bad        (read_bad[31:16]),
@@ -395,13 +445,15 @@ module lane_frontend (
     // half of the lane mask is not zero, and the answer waits for both. A
     // training status read waits for the retrain count and for the snapshot
     // of the recorded tap from the lane's side.
-    localparam [7:0] ADDR_LOST     = 8'h20;
-    localparam [7:0] ADDR_TRAINING = 8'h21;
-    localparam [7:0] ADDR_START    = 8'h22;
-    localparam [7:0] ADDR_PHASE_0  = 8'h23;
-    localparam [7:0] ADDR_PHASE_1  = 8'h24;
-    localparam [7:0] ADDR_RETRAIN  = 8'h25;
-    localparam [7:0] ADDR_RESET    = 8'h26;
+    localparam [7:0] ADDR_LOST        = 8'h00;
+    localparam [7:0] ADDR_TRAINING    = 8'h01;
+    localparam [7:0] ADDR_START       = 8'h02;
+    localparam [7:0] ADDR_PHASE_LOW   = 8'h03;
+    localparam [7:0] ADDR_PHASE_HIGH  = 8'h04;
+    localparam [7:0] ADDR_SCLK_STATUS = 8'h05;
+    localparam [7:0] ADDR_SIDE_RESET  = 8'h06;
+    localparam [7:0] ADDR_RETRAIN     = 8'h07;
+    localparam [7:0] ADDR_LANE_RESET  = 8'h08;
 
     wire [7:0] address  = bus_addr[7:0];
     wire       request  = bus_valid && !bus_ready;
@@ -413,8 +465,15 @@ module lane_frontend (
     reg        answer_error;
     reg [31:0] answer_data;
     reg        snapshot_right;
+    reg        status_read;          // training status, counter in bits 31:16
 
-    wire command_word = (address == ADDR_START) || (address == ADDR_RETRAIN) || (address == ADDR_RESET);
+    wire [31:0] sclk_status = {8'd0, sclk_restarts[23:16], sclk_restarts[7:0], 6'd0, right_ready, left_ready};
+
+    wire status_word  = (address == ADDR_LOST) || (address == ADDR_TRAINING) ||
+                        (address == ADDR_PHASE_LOW) || (address == ADDR_PHASE_HIGH) ||
+                        (address == ADDR_SCLK_STATUS);
+    wire command_word = (address == ADDR_START) || (address == ADDR_RETRAIN) || (address == ADDR_LANE_RESET);
+    wire counter_word = !address[7] && (address[6:5] != 2'd0);
     wire [1:0] code_of_address = (address == ADDR_START)   ? 2'd1 :
                                  (address == ADDR_RETRAIN) ? 2'd2 : 2'd3;
 
@@ -431,6 +490,7 @@ module lane_frontend (
             answer_error           <= 1'b0;
             answer_data            <= 32'd0;
             snapshot_right         <= 1'b0;
+            status_read            <= 1'b0;
             command_request_left   <= 1'b0;
             command_request_right  <= 1'b0;
             command_code           <= 2'd0;
@@ -441,6 +501,7 @@ module lane_frontend (
             counter_request        <= 1'b0;
             counter_array          <= 2'd0;
             counter_lane           <= 5'd0;
+            side_reset_write       <= 2'b00;
         end else begin
             bus_ready              <= 1'b0;
             bus_error              <= 1'b0;
@@ -449,20 +510,26 @@ module lane_frontend (
             snapshot_request_left  <= 1'b0;
             snapshot_request_right <= 1'b0;
             counter_request        <= 1'b0;
+            side_reset_write       <= 2'b00;
 
             if (!busy && request) begin
                 // DECODE
                 answer_error <= 1'b0;
                 answer_data  <= 32'd0;
-                if (address == ADDR_LOST || address == ADDR_TRAINING ||
-                    address == ADDR_PHASE_0 || address == ADDR_PHASE_1) begin
+                if (status_word) begin
                     bus_ready <= 1'b1;
                     if (!bus_write)
-                        bus_rdata <= (address == ADDR_LOST)     ? lost_120 :
-                                     (address == ADDR_TRAINING) ? training_120 :
-                                     (address == ADDR_PHASE_0)  ? write_phase[31:0] : write_phase[63:32];
+                        bus_rdata <= (address == ADDR_LOST)       ? lost_120 :
+                                     (address == ADDR_TRAINING)   ? training_120 :
+                                     (address == ADDR_PHASE_LOW)  ? write_phase[31:0] :
+                                     (address == ADDR_PHASE_HIGH) ? write_phase[63:32] : sclk_status;
                     else
                         bus_rdata <= 32'd0;
+                end else if (address == ADDR_SIDE_RESET) begin
+                    bus_ready <= 1'b1;
+                    bus_rdata <= 32'd0;
+                    if (bus_write)
+                        side_reset_write <= bus_wdata[1:0];
                 end else if (command_word) begin
                     if (!bus_write || bus_wdata == 32'd0) begin
                         bus_ready <= 1'b1;
@@ -476,17 +543,18 @@ module lane_frontend (
                         wait_left             <= (bus_wdata[15:0] != 16'd0);
                         wait_right            <= (bus_wdata[31:16] != 16'd0);
                     end
-                end else if (address >= 8'h40 && address <= 8'h9F) begin
+                end else if (counter_word) begin
                     if (bus_write) begin
                         bus_ready <= 1'b1;
                         bus_rdata <= 32'd0;
                     end else begin
                         busy            <= 1'b1;
                         counter_request <= 1'b1;
-                        counter_array   <= address[6:5] - 2'd2;
+                        counter_array   <= address[6:5] - 2'd1;
                         counter_lane    <= address[4:0];
                         wait_counter    <= 1'b1;
-                        if (address >= 8'h80) begin
+                        status_read     <= (address[6:5] == 2'd3);
+                        if (address[6:5] == 2'd3) begin
                             snapshot_lane          <= address[3:0];
                             snapshot_right         <= address[4];
                             snapshot_request_left  <= !address[4];
@@ -514,7 +582,7 @@ module lane_frontend (
                 end
                 if (counter_done) begin
                     wait_counter <= 1'b0;
-                    if (wait_snapshot)
+                    if (status_read)
                         answer_data[31:16] <= counter_value[15:0];
                     else
                         answer_data <= counter_value;

@@ -44,7 +44,7 @@ module lane_rx (
     wire       delay_move;
     wire       delay_direction;
     /* verilator lint_off UNUSEDSIGNAL */
-    // The trainer keeps its own tap count and never steps past either end.
+    // The search keeps the tap and never steps past either end.
     wire       delay_at_end;
     /* verilator lint_on UNUSEDSIGNAL */
     wire [3:0] offset;

@@ -9,6 +9,7 @@ module lane_sclk_phase #(
     input  wire        rst120,
     input  wire        sclk,
     input  wire        sclk_rst,
+    input  wire        restart,         // side reset from the host
     output wire        eclk_stop,
     output reg         divider_reset,
     output reg         side_hold,       // lanes of the side hold their training
@@ -106,7 +107,12 @@ module lane_sclk_phase #(
             if (count != 7'd0)
                 count <= count - 7'd1;
 
-            case (state)
+            if (restart) begin
+                state      <= HOLDING;
+                count      <= STEP_CYCLES;
+                side_hold  <= 1'b1;
+                side_ready <= 1'b0;
+            end else case (state)
                 HOLDING: begin
                     if (count == 7'd0) begin
                         state      <= STOPPING;

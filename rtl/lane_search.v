@@ -49,10 +49,21 @@ module lane_search #(
 
     // SEARCH STATE OF EACH LANE
     // A coarse run is a stretch of coarse points (8 taps apart) passing at
-    // one offset. The run nearest to the centre target is kept.
+    // one offset. The run nearest to the centre target is kept. The memory
+    // has no reset: the recorded eye survives every reset but the power-on
+    // one, which loads the zeros below with the bitstream.
     localparam integer WIDTH = 85;
 
     reg [WIDTH-1:0] entries [0:LANES-1];
+    reg [10:0]      eyes    [0:LANES-1];
+    integer e;
+
+    initial begin
+        for (e = 0; e < LANES; e = e + 1) begin
+            entries[e] = {WIDTH{1'b0}};
+            eyes[e]    = 11'd0;
+        end
+    end
 
     // fields of one entry
     reg [3:0] step;
@@ -285,15 +296,12 @@ module lane_search #(
         load          = 1'b0;
 
         if (c_reason == REASON_CLEAR) begin
-            // LANE RESET
+            // LANE OR SIDE RESET, THE RECORDED EYE IS KEPT
             step       = S_IDLE;
             tap        = 7'd0;
             offset     = 4'd0;
             run_valid  = 1'b0;
             best_valid = 1'b0;
-            eye_valid  = 1'b0;
-            eye_tap    = 7'd0;
-            eye_offset = 4'd0;
 
         end else if (c_reason == REASON_RETRAIN && c_eye_valid) begin
             // RETRAIN, LAST GOOD TAP AND OFFSET FIRST
@@ -303,17 +311,15 @@ module lane_search #(
             target = c_eye_tap;
 
         end else if (c_reason != REASON_RESULT) begin
-            // FULL TRAINING FROM THE MIDDLE OF THE DELAY RANGE
-            if (c_reason != REASON_RETRAIN) begin
-                eye_valid  = 1'b0;
-                eye_tap    = 7'd0;
-                eye_offset = 4'd0;
-            end
+            // FULL TRAINING
+            // The run nearest to the recorded eye is kept, so that a lane finds
+            // the same bit after a reset. Without a record the target is the
+            // middle of the delay range.
             step          = S_COARSE;
             point         = 4'd0;
             run_valid     = 1'b0;
             best_valid    = 1'b0;
-            centre_target = CENTRE_START;
+            centre_target = c_eye_valid ? c_eye_tap : CENTRE_START;
             kind          = ORDER_MEASURE;
             target        = 7'd0;
             load          = 1'b1;
@@ -540,9 +546,6 @@ module lane_search #(
             order_reason <= d_reason;
         end
     end
-
-    // Written with the entry, so they follow it without a reset.
-    reg [10:0] eyes [0:LANES-1];
 
     always @(posedge sclk)
         if (d_valid)

@@ -20,7 +20,9 @@ module lane_slots #(
     input  wire                read,            // this cycle reads the side
     input  wire [1:0]          slot_next,       // slot to read in the next cycle
     input  wire [LANES-1:0]    lane_locked,     // synchronized to clk120
-    input  wire [LANES-1:0]    lane_enable,     // locked, not masked, side in phase
+    input  wire [LANES-1:0]    lane_enable,     // locked, side in phase
+    input  wire                present,         // the cycle before lanes_valid
+    input  wire [LANES-1:0]    lane_mask,
     output wire [12*LANES-1:0] read_word,
     output wire [LANES-1:0]    read_used,
     output wire [LANES-1:0]    read_bad,        // one cycle after the read
@@ -113,21 +115,30 @@ module lane_slots #(
             wire        crossing_ok = (selected[9:8] == slot_select);
 
             reg [11:0] word_out;
+            reg        used_read;
             reg        used_out;
             reg        bad_out;
             reg        error_out;
 
+            wire used_now = lane_enable[l] && slot_good[slot_select] && crossing_ok && !stale;
+
+            // The mask is applied in the cycle before lanes_valid and not at
+            // the read, so that a write answered before that cycle reaches
+            // the next lanes_valid whatever the read phase of the side.
             always @(posedge clk120 or posedge rst120) begin
                 if (rst120) begin
                     word_out  <= 12'd0;
+                    used_read <= 1'b0;
                     used_out  <= 1'b0;
                     bad_out   <= 1'b0;
                     error_out <= 1'b0;
                 end else begin
                     if (read) begin
-                        word_out <= selected;
-                        used_out <= lane_enable[l] && slot_good[slot_select] && crossing_ok && !stale;
+                        word_out  <= selected;
+                        used_read <= used_now;
                     end
+                    if (present)
+                        used_out <= (read ? used_now : used_read) && !lane_mask[l];
                     bad_out   <= read && slot_bad[slot_select] && !stale;
                     error_out <= read && lane_locked[l] && (stale || !crossing_ok);
                 end

@@ -204,19 +204,21 @@ module lane_trainer (
     // A command waits in its flag until the search answers it. An order
     // clears only the flag it answers, so a command that arrives while
     // another request is being served is kept. A start answers every flag.
-    // A lane held while it was busy retrains when the hold ends.
+    // A lane held while it was busy retrains when the hold ends. After a
+    // reset of the lane or its side the lane retrains without a command,
+    // first at its recorded tap, and with no record it trains in full.
     wire answered = order && !side_hold;
 
     always @(posedge sclk or posedge rst) begin
         if (rst) begin
             pending_start   <= 1'b0;
-            pending_retrain <= 1'b0;
+            pending_retrain <= 1'b1;
             pending_clear   <= 1'b1;
             resume          <= 1'b0;
             retrain_toggle  <= 1'b0;
         end else if (lane_reset) begin
             pending_start   <= 1'b0;
-            pending_retrain <= 1'b0;
+            pending_retrain <= 1'b1;
             pending_clear   <= 1'b1;
             resume          <= 1'b0;
         end else begin

@@ -127,17 +127,15 @@ function integer window_base;
     end
 endfunction
 
-// Start of a template's window in the layer window of a slice, less the
-// key. Entry 32 * slice + template.
-function [128*32-1:0] start_table;
+// Start of a template's window in the layer window, less the column.
+// Entry t, 32 bits each.
+function [32*32-1:0] offset_table;
     input integer layer;
-    integer s;
     integer t;
     begin
-        start_table = {128*32{1'b0}};
-        for (s = 0; s < 3; s = s + 1)
-            for (t = 0; t < NUM_TEMPLATES; t = t + 1)
-                start_table[32*(32*s+t) +: 32] = centre(t, layer) - lowest_centre(layer) - COLUMNS * s;
+        offset_table = {32*32{1'b0}};
+        for (t = 0; t < NUM_TEMPLATES; t = t + 1)
+            offset_table[32*t +: 32] = centre(t, layer) - lowest_centre(layer);
     end
 endfunction
 
@@ -169,7 +167,8 @@ end
 // For every start position the window keeps what the address needs of the
 // half-strips from there: the code of the leftmost hit of three (cathode
 // layers) or whether any of five is hit (GEM layers). The key layer keeps
-// its hits.
+// its hits. The window of a slice is read in the cycle after its winners
+// arrive, so it is held once more.
 function [1:0] leftmost;
     input [2:0] strips;
     begin
@@ -204,6 +203,7 @@ endfunction
 localparam integer CODE_BITS = code_base(8);
 
 reg  [CODE_BITS-1:0]     window;
+reg  [CODE_BITS-1:0]     window_held;
 wire [CODE_BITS-1:0]     window_next;
 wire [3*WINDOW_BITS-1:0] slice_windows;     // slices 0, 1 and 2
 wire [WINDOW_BITS-1:0]   raw_window = slice_windows[WINDOW_BITS*{image_age[8], image_age[7]} +: WINDOW_BITS];
@@ -241,104 +241,99 @@ generate
     end
 endgenerate
 
-always @(posedge clk)
+always @(posedge clk) begin
     if (image_age[6] | image_age[7] | image_age[8])
         window <= window_next;
+    window_held <= window;
+end
 
 // ADDRESS REBUILD
-// Each slice's two winners are rebuilt over two cycles. The first adds the
-// template offset to the key and narrows each code to groups of eight
-// start positions, the second picks the group. Slices 0 and 1 are kept
-// until the merge. Slice 2 is picked in the cycle of winners_valid, and its
-// addresses go straight to the table address multiplexer.
+// Each slice's two winners are rebuilt over three cycles. The first adds
+// the template offset to the column, the second decodes the start
+// position and narrows every code to one bit per group of 32 start
+// positions, and the third picks the group. The address codes need two
+// groups at most, only the GEM windows need three. Slices 0 and 1 are
+// kept until the merge. Slice 2 is picked in the cycle of winners_valid,
+// and its addresses go straight to the table address multiplexer.
 function integer group_count;
     input integer layer_number;
     begin
-        group_count = (start_count(layer_number) + 7) / 8;
+        group_count = (start_count(layer_number) + 31) / 32;
     end
 endfunction
 
-// Narrowed code bits of a place: per layer, its groups for each code bit,
-// then the group index
-function integer narrow_base;
-    input integer layer_number;
-    integer l;
-    begin
-        narrow_base = 0;
-        for (l = 0; l < layer_number; l = l + 1)
-            narrow_base = narrow_base + code_width(l) * group_count(l) + $clog2(group_count(l));
-    end
-endfunction
-
-localparam integer NARROW_BITS = narrow_base(8);
-
+reg                     decode_valid;
+reg [1:0]               decode_slice;
 reg                     narrow_valid;
-reg  [1:0]              narrow_slice;
-reg  [2*NARROW_BITS-1:0] narrowed;
-wire [2*NARROW_BITS-1:0] narrowed_next;
-reg  [4*12-1:0]         rebuilt;         // GEM match and address, by 2 * slice + place
-wire [2*12-1:0]         rebuilt_now;     // slice in the second cycle
+reg [1:0]               narrow_slice;
+reg [4*12-1:0]          rebuilt;         // GEM match and address, by 2 * slice + place
+wire [2*12-1:0]         rebuilt_now;     // slice in the third cycle
 
 always @(posedge clk) begin
-    if (rst)
+    if (rst) begin
+        decode_valid <= 1'b0;
         narrow_valid <= 1'b0;
-    else
-        narrow_valid <= slice_valid;
-    narrow_slice <= slice_index;
-    narrowed     <= narrowed_next;
+    end else begin
+        decode_valid <= slice_valid;
+        narrow_valid <= decode_valid;
+    end
+    decode_slice <= slice_index;
+    narrow_slice <= decode_slice;
 end
+
+wire [6:0] slice_origin = slice_index[1] ? 7'd86 : slice_index[0] ? 7'd43 : 7'd0;
 
 genvar place;
 genvar g;
 generate
     for (place = 0; place < 2; place = place + 1) begin : rebuild
-        wire [6:0]  key = slice_key[7*place +: 7];
+        wire [6:0]  column = slice_key[7*place +: 7] - slice_origin;
         wire [4:0]  template_number = slice_template[5*place +: 5];
-        wire [6:0]  entry = {slice_index, template_number};
         wire [10:0] address;
         wire [7:6]  gem_hit;
 
         for (layer = 0; layer < 8; layer = layer + 1) begin : coded
-            localparam [128*32-1:0] TABLE = start_table(layer);
+            localparam [32*32-1:0] OFFSETS = offset_table(layer);
             localparam integer STARTS = start_count(layer);
-            localparam integer INDEX_BITS = $clog2(STARTS);
             localparam integer CODE_BASE = code_base(layer);
             localparam integer CODES = code_width(layer);
             localparam integer GROUPS = group_count(layer);
-            localparam integer GROUP_BITS = $clog2(GROUPS);
-            localparam integer NARROW = NARROW_BITS * place + narrow_base(layer);
 
-            // Taken modulo the index width, which holds the true start. The
-            // key layer is read at the key itself.
-            wire [INDEX_BITS-1:0] start;
+            // First cycle. The key layer is read at the column itself.
+            wire [6:0] start = column + ((layer == 2) ? 7'd0 : OFFSETS[32*template_number +: 7]);
+            reg  [6:0] start_held;
 
-            if (layer == 2) begin : key_layer
-                assign start = key[5:0] - (slice_index[1] ? 6'd22 : slice_index[0] ? 6'd43 : 6'd0);
-            end else begin : offset
-                assign start = key[INDEX_BITS-1:0] + TABLE[32*entry +: INDEX_BITS];
-            end
+            always @(posedge clk)
+                start_held <= start;
 
-            // First cycle
+            wire [15:0]       start_low   = 16'd1 << start_held[3:0];
+            wire              start_half  = start_held[4];           // upper 16 of a group
+            wire [GROUPS-1:0] start_group = {{(GROUPS-1){1'b0}}, 1'b1} << start_held[6:5];
+
+            // Second cycle
+            reg [CODES*GROUPS-1:0] narrowed;
+            reg [GROUPS-1:0]       group_hot;
+
             for (i = 0; i < CODES; i = i + 1) begin : code_bit
-                wire [8*GROUPS-1:0] codes = {{(8*GROUPS-STARTS){1'b0}}, window[CODE_BASE + STARTS*i +: STARTS]};
+                wire [32*GROUPS-1:0] codes = {{(32*GROUPS-STARTS){1'b0}}, window_held[CODE_BASE + STARTS*i +: STARTS]};
 
                 for (g = 0; g < GROUPS; g = g + 1) begin : narrow
-                    wire [7:0] members = codes[8*g +: 8];
+                    wire [15:0] lower = codes[32*g +: 16];
+                    wire [15:0] upper = codes[32*g+16 +: 16];
 
-                    assign narrowed_next[NARROW + GROUPS*i + g] = members[start[2:0]];
+                    always @(posedge clk)
+                        narrowed[GROUPS*i + g] <= |(start_low & (start_half ? upper : lower));
                 end
             end
 
-            assign narrowed_next[NARROW + CODES*GROUPS +: GROUP_BITS] = start[3 +: GROUP_BITS];
+            always @(posedge clk)
+                group_hot <= start_group;
 
-            // Second cycle
-            wire [GROUP_BITS-1:0] group_index = narrowed[NARROW + CODES*GROUPS +: GROUP_BITS];
-            wire [CODES-1:0]      code;
+            // Third cycle
+            wire [CODES-1:0] code;
 
             for (i = 0; i < CODES; i = i + 1) begin : pick
-                wire [GROUPS-1:0] candidates = narrowed[NARROW + GROUPS*i +: GROUPS];
-
-                assign code[i] = candidates[group_index];
+                assign code[i] = |(group_hot & narrowed[GROUPS*i +: GROUPS]);
             end
 
             if (layer == 2) begin : key_hit
@@ -361,21 +356,21 @@ always @(posedge clk)
         rebuilt[24*narrow_slice[0] +: 24] <= rebuilt_now;
 
 // HOST ACCESS
-// The pipeline reads the tables in the cycle after winners_valid. A host
-// access takes any other cycle, so a write never meets a pipeline read.
+// The pipeline reads the tables in the cycle of winners_valid. The host
+// takes any other cycle, so a write never meets a pipeline read.
 localparam [1:0] HOST_IDLE = 2'd0;
 localparam [1:0] HOST_WAIT = 2'd1;
-localparam [1:0] HOST_READ = 2'd2;     // table outputs being registered
+localparam [1:0] HOST_READ = 2'd2;     // read data being registered
 localparam [1:0] HOST_DATA = 2'd3;
 
-reg  [1:0]  host_state;
-reg         host_write;
-reg  [4:0]  host_template;
-reg  [10:0] host_address;
-reg  [17:0] host_data;
+reg  [1:0]               host_state;
+reg                      host_write;
+reg  [4:0]               host_template;
+reg  [10:0]              host_address;
+reg  [17:0]              host_data;
 
 wire host_go = (host_state == HOST_WAIT) & ~winners_valid;
-wire [17:0] table_read_host;
+wire [17:0] host_entry;
 
 always @(posedge clk) begin
     if (rst) begin
@@ -410,7 +405,7 @@ always @(posedge clk) begin
             default: begin
                 host_state <= HOST_IDLE;
                 bus_ready  <= 1'b1;
-                bus_rdata  <= {14'd0, table_read_host};
+                bus_rdata  <= {14'd0, host_entry};
             end
         endcase
     end
@@ -428,15 +423,13 @@ function [11:0] rebuilt_entry;
     input [47:0] entries;
     input [23:0] last_slice;
     input [2:0]  source;
+    reg   [11:0] first_pair;
+    reg   [11:0] second_pair;
     begin
-        case (source)
-            3'd0:    rebuilt_entry = entries[0 +: 12];
-            3'd1:    rebuilt_entry = entries[12 +: 12];
-            3'd2:    rebuilt_entry = entries[24 +: 12];
-            3'd3:    rebuilt_entry = entries[36 +: 12];
-            3'd4:    rebuilt_entry = last_slice[0 +: 12];
-            default: rebuilt_entry = last_slice[12 +: 12];
-        endcase
+        first_pair    = source[0] ? entries[12 +: 12] : entries[0 +: 12];
+        second_pair   = source[0] ? entries[36 +: 12] : entries[24 +: 12];
+        rebuilt_entry = source[2] ? (source[0] ? last_slice[12 +: 12] : last_slice[0 +: 12])
+                                  : (source[1] ? second_pair : first_pair);
     end
 endfunction
 
@@ -446,7 +439,7 @@ wire [11:0] source_second = rebuilt_entry(rebuilt, rebuilt_now, winner_source[5:
 // Fields of a missing candidate are cleared here, so that its word comes
 // out as zero without a multiplexer behind the tables.
 reg         fetch_valid;
-reg         group_valid;
+reg         entry_valid;
 reg  [1:0]  fetch_found;
 reg  [1:0]  fetch_gem;
 reg  [7:0]  fetch_count;
@@ -456,10 +449,10 @@ reg  [13:0] fetch_key;
 always @(posedge clk) begin
     if (rst) begin
         fetch_valid <= 1'b0;
-        group_valid <= 1'b0;
+        entry_valid <= 1'b0;
     end else begin
         fetch_valid <= winners_valid;
-        group_valid <= fetch_valid;
+        entry_valid <= fetch_valid;
     end
 
     if (winners_valid) begin
@@ -472,91 +465,89 @@ always @(posedge clk) begin
 end
 
 // TABLES
-// One 2K x 18 table per template and primitive. Copy 0 also answers host
-// reads, and a host write goes to both copies. Only the table being read
-// keeps its output, the others are held at zero through the output reset
-// of their block RAM, so the tables are combined with XOR, which then folds
-// into the check of the primitive. The outputs are combined in groups of
-// four and registered at once, because the block RAM clock-to-out leaves
-// no time for more logic in that cycle.
-localparam integer GROUPS = (NUM_TEMPLATES + 3) / 4;
-
+// One 2K x 18 table per template and primitive. The pipeline reads each
+// table on its own port in the cycle of winners_valid, and the host has
+// the other port of both copies. Copy 0 also answers host reads. The read
+// data of every table that is not being read is held at zero through the
+// output reset of its block RAM, so the tables are combined with XOR,
+// which then folds into the check of the primitive. The block RAM is read
+// without its output register, because yosys maps inferred memories that
+// way, so each output goes straight into a fabric register and the XOR
+// waits for the next cycle.
 wire [NUM_TEMPLATES*18-1:0] table_out [0:1];
-wire [5:0]                  read_template [0:1];      // found flag and template number
-reg  [GROUPS*18-1:0]        group_first;
-reg  [GROUPS*10-1:0]        group_second;
-
-assign read_template[0] = winners_valid ? {winner_found[0], winner_template[4:0]} : {1'b1, host_template};
-assign read_template[1] = {winner_found[1], winner_template[9:5]};
+wire [NUM_TEMPLATES*18-1:0] host_out;
 
 genvar copy;
 genvar t;
 generate
     for (copy = 0; copy < 2; copy = copy + 1) begin : table_copy
-        wire [10:0] read_address = (copy == 1) ? source_second[10:0]
-                                 : winners_valid ? source_first[10:0] : host_address;
+        wire [10:0] read_address = (copy == 1) ? source_second[10:0] : source_first[10:0];
+        wire [5:0]  read_template = {winner_found[copy], winner_template[5*copy +: 5]};
 
         for (t = 0; t < NUM_TEMPLATES; t = t + 1) begin : table_template
             localparam [7:0] TENS = 8'd48 + t / 10;
             localparam [7:0] UNITS = 8'd48 + t % 10;
             localparam [5:0] READ = 6'd32 + t;
 
+            // Ports are never read and written at one address in one cycle.
+            (* no_rw_check *)
             reg [17:0] memory [0:2047];
-            reg [17:0] data;
+            reg [17:0] read_data;
+            reg [17:0] read_register;
 
             initial $readmemh({TABLE_DIRECTORY, "/lut_default_t", TENS, UNITS, ".mem"}, memory);
 
             always @(posedge clk) begin
-                if (host_go && host_write && host_template == t)
-                    memory[host_address] <= host_data;
-                if (read_template[copy] != READ)
-                    data <= 18'd0;
+                if (read_template != READ)
+                    read_data <= 18'd0;
                 else
-                    data <= memory[read_address];
+                    read_data <= memory[read_address];
+                read_register <= read_data;
             end
 
-            assign table_out[copy][18*t +: 18] = data;
-        end
-    end
+            assign table_out[copy][18*t +: 18] = read_register;
 
-    for (i = 0; i < GROUPS; i = i + 1) begin : table_group
-        localparam integer FIRST = 4 * i;
-        localparam integer COUNT = (NUM_TEMPLATES - FIRST < 4) ? NUM_TEMPLATES - FIRST : 4;
+            if (copy == 0) begin : host_port
+                reg [17:0] host_read_data;
+                reg [17:0] host_register;
 
-        reg [17:0] first_sum;
-        reg [9:0]  second_sum;
-        integer    member;
+                always @(posedge clk) begin
+                    if (host_go && host_write && host_template == t)
+                        memory[host_address] <= host_data;
+                    if (!host_go || host_write || host_template != t)
+                        host_read_data <= 18'd0;
+                    else
+                        host_read_data <= memory[host_address];
+                    host_register <= host_read_data;
+                end
 
-        always @(*) begin
-            first_sum  = 18'd0;
-            second_sum = 10'd0;
-            for (member = 0; member < COUNT; member = member + 1) begin
-                first_sum  = first_sum ^ table_out[0][18*(FIRST+member) +: 18];
-                second_sum = second_sum ^ table_out[1][18*(FIRST+member) +: 10];
+                assign host_out[18*t +: 18] = host_register;
+            end else begin : write_port
+                always @(posedge clk)
+                    if (host_go && host_write && host_template == t)
+                        memory[host_address] <= host_data;
             end
-        end
-
-        always @(posedge clk) begin
-            group_first[18*i +: 18]  <= first_sum;
-            group_second[10*i +: 10] <= second_sum;
         end
     end
 endgenerate
 
 reg     [17:0] entry0;
 reg     [9:0]  entry1;
-integer        group;
+reg     [17:0] host_sum;
+integer        template_index;
 
 always @(*) begin
-    entry0 = 18'd0;
-    entry1 = 10'd0;
-    for (group = 0; group < GROUPS; group = group + 1) begin
-        entry0 = entry0 ^ group_first[18*group +: 18];
-        entry1 = entry1 ^ group_second[10*group +: 10];
+    entry0   = 18'd0;
+    entry1   = 10'd0;
+    host_sum = 18'd0;
+    for (template_index = 0; template_index < NUM_TEMPLATES; template_index = template_index + 1) begin
+        entry0   = entry0 ^ table_out[0][18*template_index +: 18];
+        entry1   = entry1 ^ table_out[1][18*template_index +: 10];
+        host_sum = host_sum ^ host_out[18*template_index +: 18];
     end
 end
 
-assign table_read_host = entry0;
+assign host_entry = host_sum;
 
 // PRIMITIVE WORDS
 function [31:0] primitive_word;
@@ -578,7 +569,7 @@ always @(posedge clk) begin
     if (rst)
         prim_valid <= 1'b0;
     else
-        prim_valid <= group_valid;
+        prim_valid <= entry_valid;
 
     prim0 <= primitive_word(fetch_found[0], fetch_count[3:0], fetch_template[4:0], fetch_key[6:0], entry0[9:0], fetch_gem[0]);
     prim1 <= primitive_word(fetch_found[1], fetch_count[7:4], fetch_template[9:5], fetch_key[13:7], entry1, fetch_gem[1]);

@@ -24,7 +24,6 @@ localparam integer LAYERS = 8;
 localparam integer PAIRS = LAYERS / 2;
 localparam integer STRIPS = 128;
 localparam integer WIDTH = STRIPS + 2 * TEMPLATE_REACH;   // padded layer
-localparam integer QUAD_BITS = 18;                         // two 6-bit sums, two 3-bit counts
 localparam integer RANK_BITS = 11;
 
 // ELABORATION TABLES
@@ -167,7 +166,7 @@ localparam integer WINDOWS = LAYER_TABLE[96*(LAYERS-1)+64 +: 32] + LAYER_TABLE[9
                              - LAYER_TABLE[96*(LAYERS-1) +: 32] + COLUMNS;
 localparam integer SUMS = PAIR_TABLE[128*PAIRS*NUM_TEMPLATES +: 32];
 
-genvar layer, position, pair, lead, column;
+genvar layer, position, copy, pair, lead, column;
 
 // IMAGE SHIFT REGISTER
 // Each cycle moves the next slice of 43 keys under the columns, so a column
@@ -176,29 +175,42 @@ genvar layer, position, pair, lead, column;
 // Pad positions that no window reaches in any slice are left for synthesis to remove.
 /* verilator lint_off UNUSEDSIGNAL */
 reg [LAYERS*WIDTH-1:0] strip;
+reg [2*WIDTH-1:0]      gem_pair;             // OR of neighbours in the GEM layers
 /* verilator lint_on UNUSEDSIGNAL */
-reg [31:0]             weight;
 reg [5:0]              valid_delay = 6'd0;   // bit i is image_valid i+1 cycles late
 
+// The GEM rows also keep the OR of each position with the next one. It comes
+// free in the load multiplexer and brings the 5-wide window down to one LUT.
 generate
     for (layer = 0; layer < LAYERS; layer = layer + 1) begin : shift
+        wire [WIDTH-1:0] padded = {{TEMPLATE_REACH{1'b0}}, image[layer*STRIPS +: STRIPS], {TEMPLATE_REACH{1'b0}}};
+
         always @(posedge clk)
             if (image_valid)
-                strip[layer*WIDTH +: WIDTH] <= {{TEMPLATE_REACH{1'b0}}, image[layer*STRIPS +: STRIPS],
-                                                {TEMPLATE_REACH{1'b0}}};
+                strip[layer*WIDTH +: WIDTH] <= padded;
             else
                 strip[layer*WIDTH +: WIDTH] <= {{COLUMNS{1'b0}}, strip[layer*WIDTH+COLUMNS +: WIDTH-COLUMNS]};
+
+        if (layer >= 6) begin : neighbours
+            localparam integer ROW = (layer - 6) * WIDTH;
+
+            always @(posedge clk)
+                if (image_valid)
+                    gem_pair[ROW +: WIDTH] <= padded | {1'b0, padded[WIDTH-1:1]};
+                else
+                    gem_pair[ROW +: WIDTH] <= {{COLUMNS{1'b0}}, gem_pair[ROW+COLUMNS +: WIDTH-COLUMNS]};
+        end
     end
 endgenerate
 
-always @(posedge clk) begin
-    if (image_valid)
-        weight <= weights;
+always @(posedge clk)
     valid_delay <= {valid_delay[4:0], image_valid};
-end
 
 // WINDOW OR AND WEIGHT MASK
-wire [WINDOWS-1:0]   hit;
+// Every group of eight positions has its own copy of the layer weight, kept
+// apart in synthesis, to cut the fan-out of the weight register.
+localparam integer WEIGHT_GROUP = 8;
+
 wire [4*WINDOWS-1:0] masked;
 
 generate
@@ -207,10 +219,33 @@ generate
         localparam integer HIGH = LAYER_TABLE[96*layer+32 +: 32];
         localparam integer BASE = LAYER_TABLE[96*layer+64 +: 32];
         localparam integer HALF = layer == 2 ? 0 : layer >= 6 ? 2 : 1;
+        localparam integer COPIES = (HIGH - LOW + COLUMNS + WEIGHT_GROUP - 1) / WEIGHT_GROUP;
+
+        wire [4*COPIES-1:0] weight;
+
+        for (copy = 0; copy < COPIES; copy = copy + 1) begin : local_weight
+            reg [3:0] value;
+
+            (* keep *)
+            always @(posedge clk)
+                if (image_valid)
+                    value <= weights[4*layer +: 4];
+
+            assign weight[4*copy +: 4] = value;
+        end
 
         for (position = 0; position < HIGH - LOW + COLUMNS; position = position + 1) begin : at
-            assign hit[BASE+position] = |strip[layer*WIDTH+TEMPLATE_REACH+LOW+position-HALF +: 2*HALF+1];
-            assign masked[4*(BASE+position) +: 4] = weight[4*layer +: 4] & {4{hit[BASE+position]}};
+            localparam integer CENTRE = layer * WIDTH + TEMPLATE_REACH + LOW + position;
+            wire any;
+
+            if (HALF == 2) begin : gem
+                localparam integer ROW = (layer - 6) * WIDTH - layer * WIDTH;
+                assign any = gem_pair[ROW+CENTRE-2] | gem_pair[ROW+CENTRE] | strip[CENTRE+2];
+            end else begin : cathode
+                assign any = |strip[CENTRE-HALF +: 2*HALF+1];
+            end
+
+            assign masked[4*(BASE+position) +: 4] = weight[4*(position/WEIGHT_GROUP) +: 4] & {4{any}};
         end
     end
 endgenerate
@@ -247,33 +282,161 @@ generate
     end
 endgenerate
 
-// QUAD SUMS AND COUNTS
-reg [COLUMNS*NUM_TEMPLATES*QUAD_BITS-1:0] quad_next;
-reg [COLUMNS*NUM_TEMPLATES*QUAD_BITS-1:0] quad;
+// POSITION REGISTERS
+// Pair sums and raw image rows are read by keys up to the template reach away
+// on either side. Each is held twice, one copy for the keys on its left
+// (templates with a positive centre) and one for those on its right, so that
+// each copy can be placed near its own readers. A copy that no template reads
+// is not built. The window OR for the layer count is done after the register,
+// so the masked weights above take a single LUT.
+localparam integer ROWS = WINDOWS + 4 * LAYERS;    // raw rows, window range plus two each side
+
+/* verilator lint_off UNDRIVEN */
+/* verilator lint_off UNUSEDSIGNAL */
+reg [ROWS-1:0]     row_left;
+reg [ROWS-1:0]     row_right;
+reg [ROWS-1:0]     pair_row_left;       // GEM neighbour rows
+reg [ROWS-1:0]     pair_row_right;
+reg [5*SUMS-1:0]   sum_left;
+reg [5*SUMS-1:0]   sum_right;
+/* verilator lint_on UNUSEDSIGNAL */
+/* verilator lint_on UNDRIVEN */
+
+generate
+    for (layer = 0; layer < LAYERS; layer = layer + 1) begin : row_copy
+        localparam integer LOW = LAYER_TABLE[96*layer +: 32];
+        localparam integer HIGH = LAYER_TABLE[96*layer+32 +: 32];
+        localparam integer BASE = LAYER_TABLE[96*layer+64 +: 32];
+        localparam integer SPAN = HIGH - LOW + COLUMNS;
+        localparam integer HALF = layer == 2 ? 0 : layer >= 6 ? 2 : 1;
+        localparam integer FIRST = layer * WIDTH + TEMPLATE_REACH + LOW;   // strip bit of window 0
+        localparam integer GEM_FIRST = (layer - 6) * WIDTH + TEMPLATE_REACH + LOW;
+        localparam integer ROW_BASE = BASE + 4 * layer;
+
+        if (HIGH > 0) begin : left
+            if (HALF == 2) begin : gem
+                (* keep *)
+                always @(posedge clk) begin
+                    row_left[ROW_BASE+4 +: SPAN] <= strip[FIRST+2 +: SPAN];
+                    pair_row_left[ROW_BASE +: SPAN+2] <= gem_pair[GEM_FIRST-2 +: SPAN+2];
+                end
+            end else begin : cathode
+                (* keep *)
+                always @(posedge clk)
+                    row_left[ROW_BASE+2-HALF +: SPAN+2*HALF] <= strip[FIRST-HALF +: SPAN+2*HALF];
+            end
+        end
+        if (LOW <= 0) begin : right
+            if (HALF == 2) begin : gem
+                (* keep *)
+                always @(posedge clk) begin
+                    row_right[ROW_BASE+4 +: SPAN] <= strip[FIRST+2 +: SPAN];
+                    pair_row_right[ROW_BASE +: SPAN+2] <= gem_pair[GEM_FIRST-2 +: SPAN+2];
+                end
+            end else begin : cathode
+                (* keep *)
+                always @(posedge clk)
+                    row_right[ROW_BASE+2-HALF +: SPAN+2*HALF] <= strip[FIRST-HALF +: SPAN+2*HALF];
+            end
+        end
+    end
+
+    for (pair = 0; pair < PAIRS; pair = pair + 1) begin : sum_copy
+        for (lead = 0; lead < NUM_TEMPLATES; lead = lead + 1) begin : group
+            localparam integer ENTRY = 128 * (pair * NUM_TEMPLATES + lead);
+            localparam integer LEADER = PAIR_TABLE[ENTRY +: 32];
+            localparam integer LOW = PAIR_TABLE[ENTRY+32 +: 32];
+            localparam integer HIGH = PAIR_TABLE[ENTRY+64 +: 32];
+            localparam integer BASE = PAIR_TABLE[ENTRY+96 +: 32];
+            localparam integer SPAN = HIGH - LOW + COLUMNS;
+
+            if (LEADER == lead && HIGH > 0) begin : left
+                (* keep *)
+                always @(posedge clk)
+                    sum_left[5*BASE +: 5*SPAN] <= pair_sum[5*BASE +: 5*SPAN];
+            end
+            if (LEADER == lead && LOW <= 0) begin : right
+                (* keep *)
+                always @(posedge clk)
+                    sum_right[5*BASE +: 5*SPAN] <= pair_sum[5*BASE +: 5*SPAN];
+            end
+        end
+    end
+endgenerate
+
+// WINDOW OR FOR THE LAYER COUNT
+/* verilator lint_off UNDRIVEN */
+/* verilator lint_off UNUSEDSIGNAL */
+wire [WINDOWS-1:0] hit_left;
+wire [WINDOWS-1:0] hit_right;
+/* verilator lint_on UNUSEDSIGNAL */
+/* verilator lint_on UNDRIVEN */
+
+generate
+    for (layer = 0; layer < LAYERS; layer = layer + 1) begin : count_window
+        localparam integer LOW = LAYER_TABLE[96*layer +: 32];
+        localparam integer HIGH = LAYER_TABLE[96*layer+32 +: 32];
+        localparam integer BASE = LAYER_TABLE[96*layer+64 +: 32];
+        localparam integer SPAN = HIGH - LOW + COLUMNS;
+        localparam integer HALF = layer == 2 ? 0 : layer >= 6 ? 2 : 1;
+        localparam integer ROW = BASE + 4 * layer + 2;   // row bit of window 0
+
+        for (position = 0; position < SPAN; position = position + 1) begin : at
+            if (HALF == 2) begin : gem
+                if (HIGH > 0) begin : left
+                    assign hit_left[BASE+position] = pair_row_left[ROW+position-2] | pair_row_left[ROW+position]
+                                                     | row_left[ROW+position+2];
+                end
+                if (LOW <= 0) begin : right
+                    assign hit_right[BASE+position] = pair_row_right[ROW+position-2] | pair_row_right[ROW+position]
+                                                      | row_right[ROW+position+2];
+                end
+            end else begin : cathode
+                if (HIGH > 0) begin : left
+                    assign hit_left[BASE+position] = |row_left[ROW+position-HALF +: 2*HALF+1];
+                end
+                if (LOW <= 0) begin : right
+                    assign hit_right[BASE+position] = |row_right[ROW+position-HALF +: 2*HALF+1];
+                end
+            end
+        end
+    end
+endgenerate
+
+// RANK PER KEY AND TEMPLATE
+reg [COLUMNS*NUM_TEMPLATES*RANK_BITS-1:0] rank_next;
+reg [COLUMNS*NUM_TEMPLATES*RANK_BITS-1:0] rank;
 reg [LAYERS-1:0]                          layer_hit;
 reg [PAIRS*5-1:0]                         pair_value;
 integer t;
 integer c;
 integer l;
+integer centre;
+integer index;
 
 always @* begin
     for (t = 0; t < NUM_TEMPLATES; t = t + 1)
         for (c = 0; c < COLUMNS; c = c + 1) begin
-            for (l = 0; l < LAYERS; l = l + 1)
-                layer_hit[l] = hit[START_TABLE[32*(12*t+l) +: 32] + c];
-            for (l = 0; l < PAIRS; l = l + 1)
-                pair_value[5*l +: 5] = pair_sum[5*(START_TABLE[32*(12*t+8+l) +: 32] + c) +: 5];
-            quad_next[QUAD_BITS*(c*NUM_TEMPLATES+t) +: QUAD_BITS] = {
-                popcount4(layer_hit[7:4]),
-                popcount4(layer_hit[3:0]),
-                {1'b0, pair_value[15 +: 5]} + {1'b0, pair_value[10 +: 5]},
-                {1'b0, pair_value[5 +: 5]} + {1'b0, pair_value[0 +: 5]}
+            for (l = 0; l < LAYERS; l = l + 1) begin
+                centre = CENTRE_TABLE[32*(8*t+l) +: 32];
+                index = START_TABLE[32*(12*t+l) +: 32] + c;
+                layer_hit[l] = centre > 0 ? hit_left[index] : hit_right[index];
+            end
+            for (l = 0; l < PAIRS; l = l + 1) begin
+                centre = CENTRE_TABLE[32*(8*t+2*l) +: 32];
+                index = START_TABLE[32*(12*t+8+l) +: 32] + c;
+                pair_value[5*l +: 5] = centre > 0 ? sum_left[5*index +: 5] : sum_right[5*index +: 5];
+            end
+            rank_next[RANK_BITS*(c*NUM_TEMPLATES+t) +: RANK_BITS] = {
+                {1'b0, popcount4(layer_hit[7:4])} + {1'b0, popcount4(layer_hit[3:0])},
+                {1'b0, {1'b0, pair_value[15 +: 5]} + {1'b0, pair_value[10 +: 5]}}
+                + {1'b0, {1'b0, pair_value[5 +: 5]} + {1'b0, pair_value[0 +: 5]}}
             };
         end
 end
 
 always @(posedge clk)
-    quad <= quad_next;
+    rank <= rank_next;
 
 // BEST TEMPLATE PER KEY
 wire [COLUMNS*RANK_BITS-1:0] best_rank;
@@ -285,7 +448,7 @@ generate
             .TEMPLATES     (NUM_TEMPLATES)
         ) tree (
             .clk           (clk),
-            .sums          (quad[QUAD_BITS*NUM_TEMPLATES*column +: QUAD_BITS*NUM_TEMPLATES]),
+            .ranks         (rank[RANK_BITS*NUM_TEMPLATES*column +: RANK_BITS*NUM_TEMPLATES]),
             .best_rank     (best_rank[RANK_BITS*column +: RANK_BITS]),
             .best_template (best_template[5*column +: 5])
         );

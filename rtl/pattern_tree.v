@@ -5,7 +5,7 @@ module pattern_tree #(
     parameter integer TEMPLATES = 16
 ) (
     input  wire                   clk,
-    input  wire [TEMPLATES*18-1:0] sums,            // per template: count high, count low, sum high, sum low
+    input  wire [TEMPLATES*11-1:0] ranks,
     output wire [10:0]            best_rank,
     output wire [4:0]             best_template
 );
@@ -30,39 +30,45 @@ function [8*64-1:0] level_table;
     end
 endfunction
 
+function integer tree_levels;
+    input integer templates;
+    integer size;
+    begin
+        tree_levels = 0;
+        for (size = templates; size > 1; size = (size + 1) / 2)
+            tree_levels = tree_levels + 1;
+    end
+endfunction
+
 localparam [8*64-1:0] LEVEL_TABLE = level_table(TEMPLATES);
-localparam integer    LEVELS = TEMPLATES > 16 ? 5 : TEMPLATES > 8 ? 4 : 3;
+localparam integer    LEVELS = tree_levels(TEMPLATES);
 localparam integer    NODES = LEVEL_TABLE[64*LEVELS+32 +: 32] + 1;
 
 genvar template_number, level, index;
 
-// Two register stages inside the tree and the caller's output register keep
-// the latency fixed for 9 to 32 templates.
+// The register after level 2 and the caller's output register keep the
+// latency fixed for 3 to 32 templates.
 generate
-    if (LEVELS < 4) begin : unsupported
-        pattern_tree_needs_9_to_32_templates error ();
+    if (TEMPLATES < 3 || TEMPLATES > 32) begin : unsupported
+        pattern_tree_needs_3_to_32_templates error ();
     end
 endgenerate
 
 wire [NODES*ENTRY_BITS-1:0] node;
 
-// RANKS
+// LEAVES
 generate
     for (template_number = 0; template_number < TEMPLATES; template_number = template_number + 1) begin : leaf
         localparam [4:0] NUMBER = template_number;
-        wire [17:0] quad = sums[18*template_number +: 18];
-        wire [3:0]  count = {1'b0, quad[17:15]} + {1'b0, quad[14:12]};
-        wire [6:0]  weight_sum = {1'b0, quad[11:6]} + {1'b0, quad[5:0]};
-
-        assign node[ENTRY_BITS*template_number +: ENTRY_BITS] = {count, weight_sum, NUMBER};
+        assign node[ENTRY_BITS*template_number +: ENTRY_BITS] = {ranks[11*template_number +: 11], NUMBER};
     end
 endgenerate
 
 // COMPARE AND SELECT
-// The left entry holds the lower template numbers and wins a tie. Levels 1
-// and 3 are registered. The borrow of a subtraction is used for the compare,
-// because yosys maps a plain magnitude compare with a LUT per bit on top of
-// the carry chain.
+// The left entry holds the lower template numbers and wins a tie. Level 2 is
+// registered, so each register stage holds two or three levels. The compare
+// uses the borrow of a subtraction, because yosys maps a plain magnitude
+// compare with a LUT per bit on top of the carry chain.
 generate
     for (level = 1; level <= LEVELS; level = level + 1) begin : stage
         localparam integer INPUTS = LEVEL_TABLE[64*(level-1) +: 32];
@@ -71,27 +77,31 @@ generate
         localparam integer OUTPUT_BASE = LEVEL_TABLE[64*level+32 +: 32];
 
         for (index = 0; index < OUTPUTS; index = index + 1) begin : pick
+            localparam integer OUT = ENTRY_BITS * (OUTPUT_BASE + index);
             wire [ENTRY_BITS-1:0] left = node[ENTRY_BITS*(INPUT_BASE+2*index) +: ENTRY_BITS];
-            wire [ENTRY_BITS-1:0] choice;
+            wire [ENTRY_BITS-1:0] right;
+            wire                  take_right;
 
             if (2 * index + 1 < INPUTS) begin : compare
-                wire [ENTRY_BITS-1:0] right = node[ENTRY_BITS*(INPUT_BASE+2*index+1) +: ENTRY_BITS];
                 // Only the borrow is used
                 /* verilator lint_off UNUSEDSIGNAL */
                 wire [11:0] difference = {1'b0, left[ENTRY_BITS-1:5]} - {1'b0, right[ENTRY_BITS-1:5]};
                 /* verilator lint_on UNUSEDSIGNAL */
-                assign choice = difference[11] ? right : left;
+
+                assign right = node[ENTRY_BITS*(INPUT_BASE+2*index+1) +: ENTRY_BITS];
+                assign take_right = difference[11];
             end else begin : pass
-                assign choice = left;
+                assign right = left;
+                assign take_right = 1'b0;
             end
 
-            if (level == 1 || level == 3) begin : held
+            if (level == 2) begin : held
                 reg [ENTRY_BITS-1:0] entry;
                 always @(posedge clk)
-                    entry <= choice;
-                assign node[ENTRY_BITS*(OUTPUT_BASE+index) +: ENTRY_BITS] = entry;
+                    entry <= take_right ? right : left;
+                assign node[OUT +: ENTRY_BITS] = entry;
             end else begin : direct
-                assign node[ENTRY_BITS*(OUTPUT_BASE+index) +: ENTRY_BITS] = choice;
+                assign node[OUT +: ENTRY_BITS] = take_right ? right : left;
             end
         end
     end

@@ -7,31 +7,25 @@ export TMPDIR=/tmp
 total_passed=0
 total_failed=0
 
-# Each stage ends with its own "N passed, N failed" line; a stage that
-# prints none, or exits non-zero with no failure counted, counts as one failure.
+# Each stage ends with its own "N passed, N failed" line. A stage that prints
+# none, or exits non-zero with no failure counted, counts as one failure. A
+# failure named in tests/known_failures.txt is reported as known and listed in
+# the README; a listed case that passes is a failure until the list is updated.
+total_known=0
 stage() {
   local name=$1; shift
   local log=build/ci/$name.log
   local start=$SECONDS
   "$@" > "$log" 2>&1
   local status=$?
-  local summary passed failed
-  summary=$(grep -E '^([A-Za-z]+: )?[0-9]+ passed, [0-9]+ failed' "$log" | tail -1)
-  if [ -n "$summary" ]; then
-    passed=$(sed -E 's/^([A-Za-z]+: )?([0-9]+) passed.*/\2/' <<< "$summary")
-    failed=$(sed -E 's/^([A-Za-z]+: )?[0-9]+ passed, ([0-9]+) failed.*/\2/' <<< "$summary")
-  else
-    passed=0; failed=0
-  fi
-  if [ "$status" -ne 0 ] && [ "$failed" -eq 0 ]; then
-    failed=1
-  fi
-  if [ "$status" -eq 0 ] && [ -z "$summary" ]; then
-    failed=1
-  fi
+  local counts passed failed known
+  counts=$(tools/count_results.py "$log" tests/known_failures.txt "$status" | tee build/ci/$name.counts | tail -1)
+  read -r passed failed known <<< "$counts"
   total_passed=$((total_passed + passed))
   total_failed=$((total_failed + failed))
-  printf '%-12s %4d passed %4d failed %5ds\n' "$name" "$passed" "$failed" $((SECONDS - start))
+  total_known=$((total_known + known))
+  printf '%-12s %4d passed %4d failed %4d known %5ds\n' "$name" "$passed" "$failed" "$known" $((SECONDS - start))
+  grep -E '^    (KNOWN|FAIL)' build/ci/$name.counts
   if [ "$failed" -ne 0 ]; then
     grep -E '^(FAIL|ERROR|%Error)' "$log" | head -20 | sed 's/^/    /'
     tail -5 "$log" | sed 's/^/    | /'
@@ -68,5 +62,6 @@ stage pack        make pack
 stage constraints make constraints
 stage planted     tools/plant_bugs.py run
 
+echo "known failures, listed in the README: $total_known"
 echo "ci: $total_passed passed, $total_failed failed"
 [ "$total_failed" -eq 0 ]

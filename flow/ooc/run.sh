@@ -24,6 +24,12 @@ include=${INCLUDE:--I rtl -I rtl/generated}
     tee -q -o $out/synth_stat.txt stat" \
   || { echo "FAIL synthesis of $top, see $out/yosys.log"; exit 1; }
 
+# CARRY OUTPUTS
+# Every carry chain from yosys ends on a COUT net with no load, for which
+# nextpnr packs a feed-out cell. Those nets are dropped before placement.
+python3 flow/ooc/drop_unused_cout.py "$out/$top.json" "$out/${top}_pnr.json" \
+  || { echo "FAIL carry output clean-up"; exit 1; }
+
 # PLACE AND ROUTE, SEEDS SIDE BY SIDE
 # The static placer is tried first. A seed on which it fails without
 # reaching a timing report is run again with the default placer.
@@ -37,7 +43,7 @@ for seed in $seeds; do
       echo "$placer" > "$dir/placer.txt"
       /usr/bin/time -f "%e s %M kB" -o "$dir/time.txt" \
         nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context \
-          --json "$out/$top.json" --freq "$freq" --placer "$placer" --seed "$seed" \
+          --json "$out/${top}_pnr.json" --freq "$freq" --placer "$placer" --seed "$seed" \
           --report "$dir/report.json" -l "$dir/nextpnr.log" -q
       echo $? > "$dir/status"
       grep -q "Max frequency for clock" "$dir/nextpnr.log" && break

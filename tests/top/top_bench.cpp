@@ -502,7 +502,7 @@ private:
     };
     struct Settings {
         uint32_t weights = 0x11111111;
-        unsigned threshold = 4;
+        unsigned threshold = 5;
         unsigned stretch = 3;
         uint32_t mask = 0;
     };

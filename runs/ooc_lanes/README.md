@@ -1,0 +1,271 @@
+# Lane front end, out of context
+
+`lane_frontend` holds the 32 lane receivers, one eye search per side, both
+slot buffers, the sclk phase restart of each side, the clk120 to sclk
+handshakes and the lane registers. We synthesized it with yosys 0.69
+(`synth_ecp5 -nowidelut`) and placed and routed it with nextpnr-ecp5 0.11.1
+out of context, with clk120, sclk_left and sclk_right constrained to 160 MHz.
+Three seeds ran side by side with the default placer (HeAP) and three with
+`--placer static`, the placer of the full-size flow.
+
+nextpnr refuses the I/O cells out of context:
+
+```
+ERROR: DELAYF 'lanes[9].receiver.delay_line' must be connected directly to top level input or output
+ERROR: Packing design failed.
+```
+
+The generic out-of-context script (`flow/ooc/run.sh`) stops earlier, at
+`hierarchy -check`, because the cell library is read only inside
+`synth_ecp5`:
+
+```
+ERROR: Module `\IDDRX2F' referenced in module `\lane_rx' in cell `\deserializer' is not part of the design.
+```
+
+So the fabric was timed alone, with plain yosys and nextpnr commands, the
+device and clock settings of that script, and without its clean-up of unused
+carry outputs. Before synthesis, `chtype -map` replaced the
+two I/O cells with stand-ins. The DELAYF stand-in passes A to Z through an
+XOR with `MOVE & DIRECTION & ~LOADN`, so that the delay control logic is
+kept. The IDDRX2F stand-in is a 4-bit shift register on SCLK, so the
+deserializer outputs are launched by fabric registers on sclk. ECLK,
+the input buffers, DELAYF, IDDRX2F and the edge clock network were therefore
+not timed (see the last section).
+
+## Results
+
+| Placer | Seed | sclk_left | sclk_right | clk120 |
+|---|---|---|---|---|
+| static | 1 | 174.4 MHz | 178.7 MHz | 183.6 MHz |
+| static | 2 | 180.6 MHz | 183.1 MHz | 160.6 MHz |
+| static | 3 | 179.3 MHz | 180.6 MHz | 174.9 MHz |
+| HeAP | 1 | 180.1 MHz | 173.4 MHz | 158.2 MHz |
+| HeAP | 2 | 181.0 MHz | 180.3 MHz | 164.3 MHz |
+| HeAP | 3 | 178.7 MHz | 176.4 MHz | 157.8 MHz |
+
+All three static seeds meet 160 MHz on every clock. Two HeAP seeds miss it on
+clk120 by less than 0.1 ns. Their path is a block memory of the counters into
+its first fabric register, with no logic between:
+
+```
+  clk-to-q  4.26   4.26 counters.arrays[1].totals_copy.0.0
+  setup     0.00   6.32 counters.arrays[1].copy_keep_TRELLIS_FF_Q_23
+```
+
+yosys maps ECP5 block memories without their output register, so the
+clock-to-out is 4.1 to 4.3 ns and only the routing is left to improve. At
+120 MHz the path has 2 ns of slack. The worst sclk paths run through the
+decision stage of the eye search.
+
+Utilisation of the routed design (static, seed 1):
+
+```
+Info: 	              DP16KD:       6/    208     2%
+Info: 	          TRELLIS_FF:    6318/  83640     7%
+Info: 	        TRELLIS_COMB:   10122/  83640    12%
+Info: 	        TRELLIS_RAMW:     140/  10455     1%
+```
+
+yosys, with the real I/O cells and the hierarchy kept:
+
+| Module | Count | LUT4 | CCU2C | FF | Distributed RAM (16x4) | DP16KD |
+|---|---|---|---|---|---|---|
+| `lane_rx` with `lane_trainer` | 32 | 139 | 4 | 72 | | |
+| `lane_search` | 2 | 687 | 38 | 685 | 22 | |
+| `lane_slots` | 2 | 274 | | 498 | 48 | |
+| `lane_bridge` | 2 | 226 | | 260 | | |
+| `lane_sclk_phase` | 2 | 51 | 12 | 47 | | |
+| `lane_counters` | 1 | 1,326 | 69 | 735 | | 6 |
+| `lane_frontend` itself | 1 | 316 | | 165 | | |
+| Total, flattened | | 8,387 | 297 | 6,190 | 140 | 6 |
+
+Each CCU2C holds two LUTs, so the front end takes about 9,000 LUTs. This is
+about 3.5 times the 2,600 LUTs that the requirements give for lane receive,
+delay and word alignment. That figure has no share for training in each
+sclk domain, the slot buffers or the 32-bit lane counters.
+
+## Clock crossings
+
+The sclk phase restart puts sclk in the first half of the clk120 cycle, so
+sclk rises a time θ after clk120 with 0 < θ < 4.17 ns. A slot is read at the
+clk120 edge at least one full cycle after its write, which leaves
+16.67 ns − θ from the write edge.
+
+| Path group | From, to | Bound | Reason |
+|---|---|---|---|
+| Slot words (distributed RAM) and slot flags to the read registers | sclk, clk120 | 6.25 ns | read a full cycle or more after the write, not rewritten for three crossings |
+| Write marks to their single capture register | sclk, clk120 | 8.33 ns − θ − setup, about 4 ns | the lane write phase and the stale check rely on it |
+| Status bits and handshake acknowledges into two-register synchronizers, held snapshot | sclk, clk120 | 8.33 ns | snapshot read two cycles after its acknowledge crosses |
+| sclk toggle to the phase detector | sclk, falling clk120 | none | metastable by design, two more registers follow |
+| Held command fields, snapshot request, toggles, hold | clk120, sclk | 8.33 ns | fields read two cycles after the toggle crosses |
+
+Worst routed delays over the six runs: 3.24 ns from sclk to clk120, 0.94 ns
+from sclk to the falling edge of clk120 and 4.17 ns from clk120 to sclk. Out
+of context the clocks are ideal, so θ itself and the skew between the clock
+trees are not in these figures.
+
+## Simulation figures
+
+The lane models of `sim/ecp5` ran in a testbench of our own, in Verilator
+(`--timing`) and in Icarus, with serial 480 Mb/s lanes at random phases
+within 8 ns of each other and ±250 ps of jitter. Latency was measured at six
+base phases 4.17 ns apart, which covers a whole crossing.
+
+| Step | Measured | Budget |
+|---|---|---|
+| End of the word at the pin to slot write | 2.98 to 3.98 sclk cycles (24.9 to 33.2 ns) | 5 sclk cycles |
+| Slot write to the start of the `lanes_valid` cycle | 1.89 to 2.95 cycles | 3 cycles |
+| End of the word at the pin to the start of the `lanes_valid` cycle | at most 6.50 cycles (54.1 ns) | 8 cycles |
+
+The taps in these runs stayed below 107. At tap 127 the first step grows by
+at most 0.5 ns, to about 4.04 cycles.
+
+| Case | Crossings |
+|---|---|
+| Two garbage words, phase unchanged, last good tap tried first | 26 to 27 |
+| One lane, phase moved within one unit interval, full training | 486 to 890 |
+| 16 lanes of one side lost at once | 771 to 858 |
+| All 32 lanes started together after a reset | 769 to 875 |
+
+Retrain times run from the first bad word written to the first `lanes_valid`
+with the lane used again. For one lane without waiting at the shared search
+the longest case works out at 883 crossings. That is 1 for the loss, 22 for
+the retry at the recorded tap and 858 for a full training whose sweep runs on
+to tap 120 and whose eye is nearly one unit interval wide, plus 2 for the
+first word and its read. The search serves one lane per cycle, and a
+retrain needs about 36 services. If the 15 other lanes of the side asked in
+the same cycle at every one of them, the bound would grow by 180 crossings
+to 1,063. We have not seen such queueing. With a whole side lost at once the
+slowest lane took 858 crossings.
+
+In the models every sclk divider start came up in the wrong phase once and
+in the recorded phase after one more restart. After a one-cycle slip of the right
+edge clock, after a clk120 reset and after a reset of every domain followed
+by a start, the lane write phases read back unchanged and no slot error
+followed.
+
+## What failed, and the fix
+
+| Run | Failure | Cause | Fix |
+|---|---|---|---|
+| 1 | `DELAYF ... must be connected directly to top level input` | I/O cells cannot be placed out of context | fabric stand-ins, timing of the fabric only |
+| 2 | 17,717 LUT4 and 1,554 CCU2C | a full eye search in every lane, 96 counters in registers | one search per side with its state in distributed memory, counters in block memory with 4-bit pending counts |
+| 3 | sclk 76 MHz, clk120 120 MHz | one-cycle decision in the search, slot address adder in front of the memory read | decision over three stages, slot select registered next to the memories |
+| 4 | sclk 115 MHz | 32-level round-robin arbiter, word checks behind the word multiplexer | registered requests and a fixed-priority tree, checks registered with the history |
+| 5 | sclk 133 to 147 MHz, clk120 127 to 147 MHz | decision into the distributed memory write port, loss check behind the word check, 96-to-1 pending multiplexer | write-back one stage later, loss check one cycle later, one-hot selection |
+| 6 | clk120 below 160 MHz | a read-during-write bypass LUT behind each block memory | memories marked `no_rw_check`, because no read uses a word written in the same cycle |
+
+| | First attempt | Final |
+|---|---|---|
+| LUT4 | 17,717 | 8,387 |
+| CCU2C | 1,554 | 297 |
+| FF | 8,997 | 6,190 |
+| sclk, worst seed | 75.9 MHz | 174.4 MHz |
+| clk120, worst seed | 116.9 MHz | 157.8 MHz (HeAP), 160.6 MHz (static) |
+
+The testbench also found faults in the RTL, each fixed before the figures
+above:
+
+- The pending counts of the counters were declared 128 bits wide for 384
+  bits. Icarus hid it behind unknown values and Verilator folded the three
+  counter arrays onto each other.
+- A start command that arrived while the search was answering the lane's
+  reset request was dropped, because every order cleared every pending
+  request. Each order now carries the request it answers.
+- A read of a training status word lost its tap and offset when the
+  snapshot answered before the counter.
+- After a one-cycle slip of the edge clock, words sampled at shifted groups
+  passed their checks and were used for a few crossings, until the phase
+  monitor held the side. The side now refuses words from the first sample
+  out of phase.
+
+## Not checked
+
+- ECLK, the LVDS input buffers, DELAYF and IDDRX2F, the edge clock routes and
+  the CLKDIVF output, because they cannot be placed out of context.
+- θ. The phase detector resolves the two divider phases only when sclk rises
+  well inside the first or second half of the clk120 cycle. We take 0.5 to
+  3.5 ns after clk120 as the window. The routed clock arrival of sclk against
+  clk120 must be read from the full-size run.
+- Hold. nextpnr 0.11.1 reported no hold figures in these runs.
+- The model figures are assumed: 25 ps per DELAYF tap, an IDDRX2F latency of
+  one sclk cycle after its group, CLKDIVF starting on the first edge after
+  reset, and ECLKSYNCB taking STOP on the falling edge. If the real
+  IDDRX2F adds one more sclk cycle, the first step of the latency reaches 5
+  cycles.
+- A garbage word passes framing, both check bits and the crossing number
+  with a probability of 1 in 64. On a dropped link such a word is used if
+  it comes before the second bad word. The runs saw 0 to 3 such words per
+  test.
+- A lane whose data moved by enough to put its slot write into another
+  clk120 cycle locks again in the times above, but its words are refused as
+  stale until the read phase is moved. Five lanes did this in one run after
+  a jump of half a unit interval or more.
+
+## Register map, side reset and lane mask
+
+The lane unit now decodes the words of "Interface" on address bits 7:0.
+Offsets 0x09 to 0x1F and 0x80 to 0xFF answer with a bus error.
+
+| Word | Register | Access |
+|---|---|---|
+| 0x100 to 0x106 | as in "Interface" | |
+| 0x107 | lane retrain, one bit per lane | WO |
+| 0x108 | lane reset, one bit per lane | WO |
+| 0x120 to 0x17F | bad words, slot errors, training status | RO |
+
+Changes to the RTL:
+
+- A write to 0x106 holds a reset of the side for 16 clk120 cycles. It joins
+  `sclk_left_rst` (or `sclk_right_rst`) ahead of a synchronizer inside
+  `lane_frontend`, and `lane_sclk_phase` restarts the side's CLKDIVF. The
+  core and the other side keep running.
+- Every reset of a lane or its side now leaves the trainer with a retrain
+  request, so each lane trains again without a host write. This includes
+  power-on, where a lane without a record trains in full.
+- A command (0x102, 0x107, 0x108) that finds its side restarting the
+  divider waits up to 384 cycles for it, and only then answers with a bus
+  error. The host start after power-on used to fail here.
+- The lane mask is applied in the cycle before `lanes_valid` instead of at
+  the slot read. With the reads in phase 2, a write answered in phase 0 or 1
+  was applied one crossing late. There is no extra cycle of latency.
+
+We ran `tests/run_tests.sh top` on the RTL before and after the change,
+with the other units as they stood in the working tree.
+
+| Case | Before | After |
+|---|---|---|
+| top.traffic | fail, 164 failures | fail, 161 |
+| top.mask | fail, 6 | pass |
+| top.retrain | fail, 384 | fail, 434 |
+| top.reset | fail, stopped by the settings check of `tmb_top` | fail, 343 |
+| top.drift | fail, 190 | fail, 187 |
+| top.phase_k_of_4 | fail, stopped by the settings check of `tmb_top` | fail, 40 each |
+
+No lane register answers with a bus error now. The remaining failures are
+primitive mismatches in the trigger path (the design shows 6 layers where
+the model shows 4, or no primitive), 25 in each case, and in top.reset:
+
+```
+MISMATCH top.reset: sclk_left_rst not asserted within 100 crossings of the side reset
+```
+
+That net is made in `clock_reset`, which the lane unit cannot reach.
+
+After a side reset the 16 lanes returned 707 to 1,004 crossings after their
+first bad word, so lane 14 missed the 1,000-crossing limit. The retrain at
+the recorded tap fails there, because the group phase counter of each lane
+restarts with the side reset and the recorded word offset then points at
+another group. Every lane falls back to a full training. After a loss of
+the machine clock the lanes locked again within 880 to 890 crossings.
+
+Not checked:
+
+- The out-of-context timing was not repeated. The mask adds one LUT input to
+  the path from the slot memories to the `lane_used` register.
+- Register 0x012 still applies one crossing late for a write answered in
+  phase 0 or 1 when the slot reads are in phase 2. Its read cycle takes the
+  slot select from the cycle before, so it cannot follow a write answered
+  in that cycle without moving the offset adder back in front of the
+  memory read.
