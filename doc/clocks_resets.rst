@@ -31,6 +31,7 @@ rx125       125 MHz, +-100 ppm (assumed)  ``rgmii_rxc``                      rx1
 tx125       125 MHz, +-100 ppm (assumed)  ``phy_clk125``                     tx125_rst       RGMII transmit, register bridge,
                                                                                              event buffer reads, frequency meter
                                                                                              gate
+jtck        25 MHz at most (assumed)      JTAGG, from the JTAG port          none            JTAG register bridge scan side
 ==========  ============================  =================================  ==============  ====================================
 
 The transmit side runs from the PHY reference and not from a clock derived
@@ -215,6 +216,10 @@ tx125             clk120            register requests      8.0 ns    not yet   f
 clk120            tx125             replies, settings      8.0 ns    not yet   four-phase handshake with held data
 every clock       clk120            meter counts           8.0 ns    not yet   count in its own domain, gate from
                                                                                tx125 by toggle, snapshot handshake
+jtck              clk120            JTAG register request  8.3 ns    not yet   toggle handshake, fields held in jtck
+                                                                               until the answer toggle returns
+clk120            jtck              JTAG reply             40 ns     not yet   toggle handshake, reply held until
+                                                                               the next request
 every domain      every domain      resets, lock           1 period  not yet   two-flop synchronizers
 ================  ================  =====================  ========  ========  ====================================
 

@@ -36,10 +36,10 @@ Latency
 
 The requirement is at most 12 crossings from the first bit of a triad at the
 pins to the first bit of its primitive at the pins, the same after every
-reset, retrain and power cycle. We count from the first bit of lane word n,
-the word that carries the triad's start bit. The start bit of layer L is bit
-2+L, which is sent 9-L bit times after the first bit of the word, so the
-count below is at least 4 bit times (8.33 ns) longer than the latency itself.
+reset, retrain and power cycle. We count from the earliest triad bit of lane
+word n. The start bit of layer L is bit 2+L, which is sent 9-L bit times
+after the first bit of the word, so the earliest is layer 5, 4 bit times
+(8.33 ns) after the first bit of the word.
 
 The worst case is the earliest lane of the 32 at the skew limit (A1), at the
 lane phase that puts the most time into the first sclk step.
@@ -47,7 +47,7 @@ lane phase that puts the most time into the first sclk step.
 =====  ======  ======  =========================================================================
 Step   Cycles  ns      Register or delay
 =====  ======  ======  =========================================================================
-1              75.00   words n, n+1 and n+2 on the line (36 bits at 480 Mb/s)
+1              66.67   from the start bit of layer 5 to the end of word n+2 (32 bits at 480 Mb/s)
 2              1.00    input buffer (A3)
 3              3.18    DELAYF at 127 taps (A2)
 4      1 sclk  8.33    rest of the 4-bit group holding the word's last bit, and the sample point
@@ -62,15 +62,18 @@ Step   Cycles  ns      Register or delay
 13     1       8.33    decode, stretch, GEM OR, image register (T)
 14     2       16.67   slices 1 and 2 entering the array
 15     5       41.67   scoring to the best template per key (T+7 for slice 2)
-16     3       25.00   ghost cancel and top two per slice (T+10)
-17     3       25.00   merge and lookup, primitive words registered (T+13)
-18     3       25.00   format, output register, ODDRX1F (T+16)
+16     3       25.00   ghost, compare and choice cycles of slice 2 (T+10)
+17     5       41.67   best two of six, table read, primitive words, ``prim_valid`` (T+15)
+18     2       16.67   output hold register and ODDRX1F (T+17)
 19             3.00    ODDRX1F clock to pin (A5)
-Total  25      292.59  11.70 crossings, 7.4 ns (0.30 crossings) inside the requirement
+Total  26      292.59  11.70 crossings, 7.4 ns (0.30 crossings) inside the requirement
 =====  ======  ======  =========================================================================
 
-Counted from the triad's own first bit, the worst case is at most 284.3 ns
-(11.37 crossings).
+The selection took one cycle more than first budgeted, to bring its choice
+logic closer to its clock (``runs/ooc_select``). Counted from the first bit of
+word n instead, the same path would take 300.9 ns, so the margin depends on
+counting from the triad bit, as the requirement does. The top-level testbench
+measures 274.5 ns without pad delays.
 
 The lanes can have any phase against clk40. Step 4 takes the position of the
 word's last bit within its 4-bit group and the sample point, at most one sclk
@@ -78,7 +81,7 @@ cycle. Because sclk is held in its phase against clk120 (see "Clocks and
 resets", section sclk phase), a lane at a given phase always writes in the
 same clk120 cycle, and the host sets the read one cycle later. As the lane
 phase moves across a whole crossing, the latency moves in a sawtooth of one
-sclk cycle, and the table holds its top. The output starts a fixed 18 cycles
+sclk cycle, and the table holds its top. The output starts a fixed 19 cycles
 after the slot read. It is launched from clk120, so no clk40 edge is awaited.
 
 The latency is the same after every reset, retrain and power cycle for these

@@ -39,6 +39,10 @@ Clocks and resets               ``clock_reset``       all                       
 Crossing timer                  ``crossing_timer``    clk120                     built      crossing phase, ``bx``, BC0
 Register file                   ``control_regs``      clk120                     built      ID and trigger registers on the
                                                                                             internal bus
+JTAG register bridge            ``jtag_bridge``       jtck to clk120             built      bus master through JTAGG user
+                                                                                            registers ER1 and ER2 until the
+                                                                                            Ethernet exists, second priority
+                                                                                            in ``bus_mux``
 Top level                       ``tmb_top``           all                        built      every pin of the pin plan, joins the
                                                                                             units
 GEM receiver and mapper                               gem_clk40 to clk120        not built  IDDRX1F on 56 pins, empty-slot check
@@ -71,10 +75,12 @@ T-2             ``lane_slots``                    slot read at the side's read p
 T-1             ``lane_slots``, GEM mapper        crossing check, ``lanes_valid``, ``lane_used``, ``gem_layers``
 T               ``triad_image``                   ``image_valid`` and ``image``
 T+5+s           ``pattern_array``                 ``key_valid`` of slice s (0, 1, 2)
-T+8 to T+10     ``candidate_select``              ghost cancel and top two per slice
-T+10 to T+13    ``candidate_select``, ``lookup``  merge of the six slice winners, lookup read, primitive words
-                                                  and ``prim_valid`` registered at T+13
-T+16            ``primitive_out``                 first half of both primitives at the pins
+T+5+s to T+7+s  ``candidate_select``              ghost, compare and choice cycles of slice s
+T+8+s           ``candidate_select``              ``slice_valid``, best two of slice s, address rebuild starts
+T+11 to T+12    ``candidate_select``              best two of the six slice winners, ``winners_valid`` at T+12
+T+12 to T+15    ``lookup``                        table read, read data registered, primitive words, and
+                                                  ``prim_valid`` at T+15
+T+17            ``primitive_out``                 first half of both primitives at the pins
 ==============  ================================  ==============================================================
 
 The latency that follows from this schedule is derived in "Derivations".

@@ -2,8 +2,8 @@ Design review
 =============
 
 The plan was reviewed by reading it against the requirements, and nothing was
-run. Where a test named below exists, this table does not record its
-result.
+run for the review itself. The results in the last column are those of the
+testbenches and runs at the commit named in the README.
 
 .. list-table::
    :class: rules
@@ -25,7 +25,9 @@ result.
        lane skew assumed. Each primitive has its own 16 pins over both
        halves. Five compare levels are booked. Worst case 292.6 ns
        ("Derivations", section Latency).
-     - not covered yet, planned tests/top latency sweep
+     - tests/top phase_0_of_4 to phase_3_of_4, both primitives at the pins
+       over a crossing of lane phase and after a machine-clock loss: pass,
+       worst 274.5 ns without pad delays
    * - DR2
      - Three slices of 43 keys cover 129 keys and cannot overlap, so a
        straight track at half-strip 42 or 43 fired in slices 0 and 1 and a
@@ -35,7 +37,8 @@ result.
        cycle later with both neighbours. No latency is added because the
        last slice ends at the chamber edge. Refined by R6.
      - tests/unit/candidate_select ghost and edges (keys 39 to 44, 82 to 88,
-       0 and 127), not yet at the top level
+       0 and 127): pass. tests/top traffic edge tracks at keys 0, 1, 126 and
+       127: fail, listed in the known issues
    * - DR3
      - A straight track ranks the same at three neighbouring keys, so a
        plain local-maximum test kept all three or none, and the template
@@ -54,8 +57,8 @@ result.
        output is masked. Firing at the first crossing over threshold stays,
        because waiting costs a crossing the budget lacks. The model reports
        the partial-count rate.
-     - tests/unit/candidate_select dead_zone and late_layers. The model's
-       partial-count study is not covered yet.
+     - tests/unit/candidate_select dead_zone and late_layers: pass. The
+       partial-count rate is in runs/model_study.
    * - DR5
      - A full 128-tap sweep with a clk120-to-sclk handshake per step and 4
        words per tap took about 1,170 crossings, and 48 bits per tap could
@@ -64,7 +67,9 @@ result.
      - Training in the sclk domain, a coarse sweep with edge refinement, and
        the recorded tap tried first. Worst case 907 crossings
        ("Derivations", section Retrain time).
-     - not covered yet, planned tests/unit/lane_rx retrain worst eye
+     - tests/top retrain: pass, 850 crossings after a 26-word loss.
+       tests/top reset: one lane took 1,004 crossings after a side reset,
+       fail, listed in the known issues
    * - DR6
      - A word search before the sweep never ends on a lane sampled at its bit
        edge. Framing passes half the time there, so 16 good words in a row
@@ -111,8 +116,8 @@ result.
      - The array's cost is derived with the seventeenth template
        ("Derivations", section Resources). Above 80% more sharing, never
        less function.
-     - not covered yet, planned out-of-context synthesis of the full array
-       and the full place and route
+     - runs/ooc_select and runs/full_pnr: 66,518 LUT4 (79%) placed against
+       the 64,000 budgeted, over the budget and routing not finished
    * - C1
      - A 125 MHz clock derived from the 40.079 MHz crossing clock runs at
        125.247 MHz, 1,975 ppm fast against the 100 ppm of IEEE 802.3.
@@ -135,8 +140,8 @@ result.
      - high
      - The output ODDRX1F cells run on clk120, each half as three
        half-cycles, starting a fixed number of cycles after the slot read.
-     - not covered yet, planned tests/top latency sweep and
-       tests/unit/primitive_out half timing
+     - tests/top phase_0_of_4 to phase_3_of_4: pass, the output timing is
+       checked at the pins in every case
    * - R2
      - Threshold 4. Keys 50 and 51 tie with four layers in crossing n and
        key 50 fires. Two late layers in n+1 give key 51 six layers and key 50
@@ -157,8 +162,9 @@ result.
        the recorded eye with drift room, and the two-slot rule is gone. Each
        slot carries a fresh bit, because a stale word has the expected 2-bit
        crossing number.
-     - not covered yet, planned tests/top sclk phase restart and tests/top
-       retrain latency
+     - tests/top phase cases after a machine-clock loss: pass, the latency
+       is the same as after power-on. The lane unit marks a slot stale from
+       its lane's write time as seen in clk120, in place of a fresh bit
    * - R4
      - A lane carries all six layers of a distrip. A track sends 1, 1, 1
        from crossing n, word n+1 is bad and the lane is masked, and the
@@ -167,7 +173,7 @@ result.
      - high
      - A stream whose word is not used enters the guard state and takes no
        start bit until two zeros in a row.
-     - not covered yet, planned tests/unit/triad_image mask mid-triad
+     - tests/top mask: pass, no false hit
    * - R5
      - After 100 events the next write row is 188. An Ethernet reset reloads
        the 7-bit read pointer with 100 but restarts its row address at 0.

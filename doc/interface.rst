@@ -88,7 +88,7 @@ Word            Name                    Access  Reset               Status     C
 ==============  ======================  ======  ==================  =========  ====================================
 0x000           ID                      RO      0x544D4201          built      board and version
 0x010           Layer weights           RW      0x11111111          built      layer L in bits 4L+3 to 4L
-0x011           Threshold and stretch   RW      0x34                built      bits 3:0 layer threshold, bits 6:4
+0x011           Threshold and stretch   RW      0x35                built      bits 3:0 layer threshold, bits 6:4
                                                                                stretch
 0x012           Slot read               RW      0x0                 built      bits 1:0 left slot read phase, bits
                                                                                3:2 right slot read phase, bits 5:4
@@ -265,6 +265,30 @@ Status  Meaning
 * Frames with a bad frame check, another destination, IPv4 options or
   fragments are dropped without a reply. ARP requests for the board's IP
   address are answered.
+
+JTAG register access
+--------------------
+
+Until the Ethernet unit exists, the host reaches the internal bus through the
+JTAG port. The Ethernet register master will take the first priority on the
+bus and the JTAG bridge the second. The JTAGG user instruction ER1 (0x32)
+selects a 51-bit data register and ER2 (0x38) a 34-bit one. Both are shifted
+least significant bit first. The instruction codes are assumed and not
+checked against vendor data.
+
+==========  ===========  ===============================================================
+Register    Bits         Content
+==========  ===========  ===============================================================
+ER1 in      50:0         write flag (50), word address (49:32), write data (31:0)
+ER1, ER2    33:0         reply of the last access, captured in Capture-DR: idle (33),
+out                      error (32), read data (31:0)
+==========  ===========  ===============================================================
+
+An ER1 update starts an access only when the capture of the same scan saw the
+idle bit set. A scan made while an access is in flight is dropped, and the
+host sees this from the idle bit it shifted out. An ER2 scan reads the reply
+without starting an access, for polling. An access during a core reset
+answers with the error bit.
 
 Readout frame
 -------------

@@ -99,12 +99,12 @@ of `prim_clk`, and every data change is checked against the 4.17 ns setup and
 | candidate_select.ordering | higher rank first, lower key first on equal ranks | selection rule | pass |
 | candidate_select.random | random rank streams with held tracks, random settings, resets | all of the above | pass |
 | candidate_select.scored | ranks from generated images | all of the above | pass |
-| top.traffic | bring-up, random traffic against the model, tracks at the edge keys, equal-rank neighbours, tracks with layers a crossing late, host bus traffic during triggering, single bad words, pin timing and check bits | latency, DR2, DR3, DR4 | fail, register map and BC0 |
-| top.mask | a lane masked, a lane with a bad word and a lane unmasked in mid-triad, where no hit may appear at the other half-strips of the distrip | R4 | fail, mask timing (no false hit seen) |
-| top.retrain | a lane losing 3 words (retrain at the recorded tap) and 26 words (full training), timed from the first bad word, latency unchanged | link recovery, DR5 | fail, register map and BC0 |
-| top.reset | side reset, loss of the machine clock and power-on reset in mid-traffic, each with a bus access in the first cycle after it ends, output pins low and no bus answer during rst120 | resets of one domain | fail, see below |
-| top.drift | every lane's phase wandering by 150 ps with traffic | drifting clocks | fail, register map and BC0 |
-| top.phase_k_of_4 | latency of the earliest and latest lane at 4 lane phases across a crossing (12 with `--long`), the same after a second power-on and after a loss of the machine clock | latency, DR1, R1, R3 | fail, latency after a clock loss |
+| top.traffic | bring-up, random traffic against the model, tracks at the edge keys, equal-rank neighbours, tracks with layers a crossing late, host bus traffic during triggering, single bad words, pin timing and check bits | latency, DR2, DR3, DR4 | fail, edge tracks at keys 0, 1, 126 and 127 (known) |
+| top.mask | a lane masked, a lane with a bad word and a lane unmasked in mid-triad, where no hit may appear at the other half-strips of the distrip | R4 | pass |
+| top.retrain | a lane losing 3 words (retrain at the recorded tap) and 26 words (full training), timed from the first bad word, latency unchanged | link recovery, DR5 | pass |
+| top.reset | side reset, loss of the machine clock and power-on reset in mid-traffic, each with a bus access in the first cycle after it ends, output pins low and no bus answer during rst120 | resets of one domain | fail, see below (known) |
+| top.drift | every lane's phase wandering by 150 ps with traffic | drifting clocks | pass |
+| top.phase_k_of_4 | latency of the earliest and latest lane at 4 lane phases across a crossing (12 with `--long`), the same after a second power-on and after a loss of the machine clock | latency, DR1, R1, R3 | pass |
 
 Review findings are named as in "Design review". The GEM receiver, the
 latency ring and event buffer, Ethernet and the monitors are not built, so
@@ -115,46 +115,26 @@ phases give.
 
 ## Measured figures
 
-The simulation models have no pad delays, so the latencies below leave out
-the input buffer and the ODDRX1F clock-to-pin delay, 4.0 ns together in
-"Derivations". They are counted from the first bit of the lane word.
-
-| Lane phase step (of 12) | Earliest lane (ns) | Latest lane (ns) |
-|---|---|---|
-| 0, 4, 8 | 266.1 | 257.8 |
-| 1, 5, 9 | 272.4 | 264.1 |
-| 2, 6, 10 | 270.3 | 262.0 |
-| 3, 7, 11 | 268.2 | 259.9 |
-
-The latency is the same after a second power-on at every phase. The first
-half leaves the pins 17 clk120 cycles after `lanes_valid`. In the unit runs
-the pattern array gives slice 0 at T+5 and `candidate_select` its winners 6
-cycles after slice 0. A retrain took 26
-crossings when the recorded tap still worked and 850 crossings after a loss
-of 26 words, both from the first bad word.
+The simulation models have no pad delays, so the latencies leave out the
+input buffer and the ODDRX1F clock-to-pin delay, 4.0 ns together in
+"Derivations". They are counted from the first bit of the lane word that
+carries the start bit. On the RTL of commit 96c1eb9 the worst case over the
+four phase cases is 274.5 ns, and it is the same after a second power-on and
+after a loss of the machine clock. The first half leaves the pins 18 clk120
+cycles after `lanes_valid`. A retrain took 26 crossings when the recorded tap
+still worked and 850 crossings after a loss of 26 words, both from the first
+bad word.
 
 ## Open failures
 
-These checks fail on the RTL as it stands. Each is a difference from the
-specification, and the tests keep them as failures.
+These checks fail on the RTL as it stands. The tests keep them as failures,
+and `tests/known_failures.txt` names them for the CI summary.
 
-* The lane registers of "Interface" (0x100 to 0x106 and 0x120 to 0x17F)
-  answer with `bus_error`. The lane unit decodes them 0x20 words higher, and
-  has no sclk status word. The testbench then repeats each access 0x20 words
-  higher so that the rest of the case runs. This fails every top-level case.
-* Lane words are used before the first BC0 after rst120, in 300 to 650
-  crossings of every bring-up, although no lane word may be used until
-  `bx` is set.
-* A write to the lane mask applies one crossing later than "the next
-  lanes_valid" when the slot reads are in phase 2 (top.mask). The masked
-  triad is then completed and fires, so the design and the model differ.
-* A loss of the machine clock clears the register file. The slot read
-  register reads 0 afterwards, and the latency becomes 301.5 to 324.4 ns.
-* After a loss of the machine clock or a side reset, no lane retrains by
-  itself within 1,000 crossings. The testbench then starts a training.
-* The side reset (0x106) is not decoded. Its write 0x20 words higher resets
-  lane 0 only and does not assert sclk_left_rst, and lane 0 came back 3,078
-  crossings after it was lost, once the testbench had started a training.
-* About 200 crossings after a power-on reset in mid-traffic, one output
-  crossing had a `prim_clk` edge at the same time as a data change, and its
-  halves were shifted (top.reset).
+* top.traffic: the directed bent tracks at keys 0, 1, 126 and 127 keep four
+  cathode layers inside the chamber, so at the reset threshold of 5 they give
+  no primitive. The model agrees with the design. The expectation was
+  written for a threshold of 4.
+* top.reset: a side reset (0x106) is made inside the lane unit and does not
+  assert the top-level `sclk_left_rst`, one lane took 1,004 crossings to
+  return after it, over the specification's 1,000, and the crossings in
+  flight when rst120 rose are still expected at the output.
