@@ -595,17 +595,18 @@ end
 // remaining[k] counts the crossings after the last update in which key k
 // is dead. A key near a key sent at crossing n is dead from n+1 to
 // n+stretch, and a dead time already running is never shortened. The
-// sends of crossing n are counted two cycles after winners_valid, after
-// the ghost cycles of all three slices of crossing n+2.
+// counts take the sends of crossing n at the end of the cycle after
+// winners_valid, which is the ghost cycle of slice 2 of crossing n+2.
 //
 // The dead mask of a slice is registered in the cycle before its ghost
 // cycle. For slice 0 of crossing n+2 that is the update cycle of crossing
 // n-1, so it takes a count of four or more, or a key near a send of
 // crossing n-1 with a stretch of three or more. Slices 1 and 2 see the
 // counts up to crossing n-1 and take a count of three or more. Slice 2
-// also takes the sends of crossing n with a stretch of two or more, and
-// slices 0 and 1 take those sends later, through group_near and
-// late_ready. This relies on a crossing every three cycles, as the
+// also takes the sends of crossing n with a stretch of two or more.
+// Slices 0 and 1 take those sends from sent_long instead, in their
+// compare cycles, except that columns 41 and 42 of slice 1 take them in
+// its ghost cycle. This relies on a crossing every three cycles, as the
 // pattern array delivers.
 reg  [3*KEYS-1:0] remaining;
 reg  [KEYS-1:0]   near_sent;     // keys near a send of the last crossing

@@ -99,3 +99,101 @@ Flow settings were tried on run 5 and run 7 and kept as they are:
 - The two units are about 6,750 LUT4 above their budget in "Derivations" (section Resources), which would take the design from 64,000 to about 70,750 LUTs (85%).
 - Hold timing was not examined, and neither was the full design. `primitive_out` was only simulated, with the project's ODDRX1F model.
 - The dead-time bypass assumes a crossing every three cycles, as `pattern_array` delivers. The self-check and the unit testbench both send crossings back to back, with resets only between idle stretches.
+
+## Retiming with one added cycle (runs 9 to 14)
+
+We spent the one clk120 cycle that the latency still allows and rebuilt both units around it. Counted from the triad's own first bit, the worst case goes from 284.3 ns to 292.6 ns. The cycle is added in `candidate_select` between the comparisons of slice 2 with the other slice winners and `winners_valid`, which moves from T+11 to T+12. Everything after it keeps its length, so `prim_valid` moves from T+14 to T+15 and the first half reaches the pins at T+17 instead of T+16. The threshold is still taken with `key_valid` of slice 0, and the stretch with `slice_valid` of slice 2, both in the same cycles as before (T+5 and T+10).
+
+| Cycle | `candidate_select` | `lookup` |
+|---|---|---|
+| T+5+s | ghost cycle of slice s: survivors on rank alone, group winners, threshold and dead mask | |
+| T+6+s | compare cycle: every pair of the 16 elements, beaten counts in quarters | |
+| T+7+s | choice cycle: best two of the slice | |
+| T+8+s | `slice_valid` | start positions (template offset plus column) |
+| T+9+s | | start decoded, codes narrowed to groups of 32 |
+| T+10+s | | group picked, slices 0 and 1 registered |
+| T+9, T+10 | rank comparisons between slices, removal by the previous crossing | |
+| T+11 | best two of the six (added cycle) | |
+| T+12 | `winners_valid` | table addresses, slice 2 picked in this cycle, block RAM read |
+| T+13 | | read data into fabric registers |
+| T+14 | | XOR of the tables, words and check registered |
+| T+15 | | `prim_valid`, hold registers of `primitive_out` |
+| T+17 | | first half at the pins |
+
+From its own `key_valid`, slice 0 reaches `winners_valid` in 7 cycles, slice 1 in 6 and slice 2 in 5. The words follow 3 cycles later and the pins 5 cycles later.
+
+### Selection
+
+The ghost cycle now judges keys on rank alone, one LUT after the comparisons. A group of three still holds at most one survivor, so the threshold and the dead mask can be applied to the group winner instead of to each key. The dead mask of a slice is registered in the cycle before its ghost cycle. For slice 0 of crossing n+2 that cycle is the update of crossing n-1, so the mask takes a count of four or more, or a key near a send of crossing n-1 with a stretch of three or more. The sends of crossing n are not known in the ghost cycles of slices 0 and 1. Each group notes which slice winners of crossing n its survivor is near, and the compare cycle drops it when one of those is sent. The masks of the six slice winners are formed as the winners arrive, and the dead counts are updated from them, without a decoder of the winner keys.
+
+Columns 41 and 42 still join the sort of their own slice one cycle late. Their comparisons within the slice, threshold and dead mask are registered in their own ghost cycle, so only the two new right neighbours remain for the next one.
+
+The compare cycle compares every pair of the 14 group winners and the two late columns (120 comparisons) and registers, for each element, whether none or exactly one of each quarter of the others beats it. The choice cycle is then one LUT for the first and two for the second, followed by the 16-way pick. The merge keeps the six slice winners as entries, compares entries of different slices as they arrive, and picks the best two of those still in place in the added cycle.
+
+### Lookup
+
+The address rebuild takes three cycles instead of two: offset, narrowing and group pick. The group pick of slice 2 falls on `winners_valid`, and the table address multiplexer follows it in the same cycle, as before.
+
+We first instantiated DP16KD with REGMODE "OUTREG" and generated INITVAL strings for it. It simulated correctly against a behavioural DP16KD with the initial value layout of yosys' own mapping, with 16 and 17 templates, but the project's synthesis script checks the hierarchy against `+/ecp5/cells_bb.v`, which has no DP16KD, so `hierarchy -check` fails. We kept inferred memories instead. Each table is read without its output register, and the read data goes straight into a fabric register with no logic between. A single block RAM and register placed out of context gives 4.8 to 5.1 ns on that path, against 6.25 ns:
+
+```
+Info:   clk-to-q  4.26  4.26 Source m.DOB13
+Info:    routing  0.81  5.07 Net d2[13] (6,22) -> (6,23)
+```
+
+The XOR of the tables moves to the next cycle, which costs no cycle because the output register would have taken one as well. Each copy now has a read port for the trigger and a port for the host, so no host multiplexer sits on the read address. The memories carry `no_rw_check`, which is safe because a host write never falls in the read cycle.
+
+### Results
+
+| Run | Change | Seed 1 | Seed 2 | Limiting path |
+|---|---|---|---|---|
+| 8 | record before this work | 109.35 MHz | 110.39 MHz | ghost cycle dead mask, slice sort |
+| 9 | new schedule: three-cycle slice sort and rebuild, added merge cycle, inferred tables with fabric registers | 101.84 | 106.92 | choice cycle, 7 LUT levels into `slice_key`, 7.9 ns of 9.8 ns routing |
+| 10 | survivors on rank alone, winner masks for the dead mask of slice 1, groups of 32 in the rebuild | 105.42 | 103.39 | choice cycle, 8 LUT levels |
+| 11 | quarters registered in the compare cycle, dead mask registered a cycle ahead and applied in the ghost cycle | 123.06 | 114.59 | choice cycle into `slice_key` and `slice_template` |
+| 12 | start decode moved into the narrowing cycle, dead counts updated from the winner masks | 112.87 | 123.23 | choice cycle, ghost cycle group winners |
+| 13 | picks of the choice cycle as kept trees of pairs and quads | 117.00 | 111.93 | same (reverted) |
+| 14 | run 12 with clean-up, the code as it stands | 123.15 | 112.57 | choice cycle into `slice_key` and `slice_template` |
+
+Seeds of one netlist differ by up to 10 MHz, so runs 11 to 14 do not differ beyond noise. In run 14, the slowest register groups of seed 1 were these:
+
+| Group | Worst arrival |
+|---|---|
+| `slice_key`, `slice_template` (choice cycle) | 8.12 ns |
+| `quarters` (compare cycle) | 7.47 ns |
+| `group_template`, `group_alive`, `group_near`, `group_rank` (ghost cycle) | 7.07 to 7.30 ns |
+| `ahead_held`, `in_place_held` (comparisons between slices) | 6.80 to 6.98 ns |
+
+```
+Info:      logic  0.18  4.41 Source selection.second_data_LUT4_Z_15_D_LUT4_Z_1_D_LUT4_Z_1_D_LUT4_D_Z_LUT4_D_Z_LUT4_Z.F
+Info:    routing  0.85  5.26 Net selection.second_data_LUT4_Z_15_D_LUT4_Z_1_D_LUT4_Z_1_D_LUT4_D_Z_LUT4_D_Z[3] (68,44) -> (67,45)
+Info:      logic  0.18  5.44 Source selection.second_data_LUT4_Z_15_D_LUT4_Z_1_D_LUT4_Z_1_D_LUT4_D_Z_LUT4_D_Z_LUT4_D.F
+Info:    routing  2.04  7.48 Net selection.second_data_LUT4_Z_15_D_LUT4_Z_1_D_LUT4_Z_1_D_LUT4_D_Z_LUT4_D_Z_LUT4_D_Z (67,45) -> (63,61)
+Info:      logic  0.18  7.66 Source tables.rebuild[1].coded[5].start_CCU2C_S1_A0_TRELLIS_FF_Q_DI_LUT4_Z_D_LUT4_Z.F
+```
+
+The slice winner registers sit between the choice logic and the offset adders of the lookup, which pull them across the die. Routing is still 75 to 80% of every critical path, about 1.1 ns for each LUT level, so 6.25 ns holds four LUT levels or a carry chain and two. The choice cycle needs six and the ghost cycle a carry chain and three. Both are as short as the step allows with one pass per cycle, and the latency leaves no cycle to split them. This is the limit of the three attempts.
+
+Resources, each unit synthesized alone with the same settings:
+
+| Unit | LUT4 | CCU2C | FF | DP16KD |
+|---|---|---|---|---|
+| `candidate_select` | 5,866 | 1,533 | 2,271 | 0 |
+| `lookup`, 16 templates | 3,707 | 56 | 5,597 | 64 |
+| `lookup`, 17 templates | 3,784 | 58 | 5,652 | 68 |
+
+Out of context the pair takes 9,450 LUT4, 1,722 CCU2C, 9,648 FF and 64 DP16KD (14,472 of 83,640 logic cells, 17%). In LUT4 terms the two units now take 8,932 and 3,819, together 12,751 against 11,554 before. The flip-flops grow by about 2,100, mostly the held window, the read registers of the tables and the registers of the compare cycle.
+
+### Checks
+
+- The unit testbench (`tests/unit/candidate_select`, all ten cases) passes, with `winners_valid` 7 cycles after slice 0, the most it allows.
+- A self-check outside the repository drives `candidate_select`, `lookup` and `primitive_out` with the images, scores and settings of the C++ model, changes threshold and stretch in every crossing, resets between stretches of 300 to 1,000 crossings and issues host reads and writes during traffic. It compares the winners, the primitive words, every pin in both halves of the clock and every read. It passed 40,000 crossings on three seeds with 16 templates and on one seed with 17, and four planted faults (host writes to one copy only, no removal by the previous crossing, a shorter dead count, no drop of sends of crossing n in the compare cycle) were each caught.
+- The top-level testbench fails eight of its nine short cases with these units (`mask` passes), with primitives that are empty where the model sends one. We ran `traffic` and `phase_0_of_4` again with the units before this work, from the same tree, and they fail with exactly the same mismatches, so these failures come from outside the two units. The other six cases were not run with the old units. With these units the first half leaves 18 cycles after `lanes_valid` instead of 17, and the measured latency is 274.5 ns from the track's own lane, 8.3 ns more than before.
+
+### Not met and not checked
+
+- 160 MHz is not met. The code as it stands reaches 123.15 and 112.57 MHz.
+- The documents still give the old schedule. "Design" (section Cycle schedule) and "Derivations" (section Latency, steps 16 to 18) need `winners_valid` at T+12, `prim_valid` at T+15 and the pins at T+17. Counted from the first bit of word n, as that table does, the total becomes 26 cycles and 300.9 ns, which is 292.6 ns from the triad's own first bit.
+- The INITVAL layout of the DP16KD attempt follows yosys' own mapping and was not checked on hardware. That version is not in the repository.
+- Hold timing, the full design and the inferred block RAM output path in the full chip were not examined.
+- The dead-time bypass still assumes a crossing every three cycles, as `pattern_array` delivers.
