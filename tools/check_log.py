@@ -3,8 +3,10 @@ import re
 import sys
 
 ACCEPTED_WARNINGS = [
-    # nextpnr prints this for every PLL whose CLKI comes from another PLL
-    r"PLL '.*' CLKI is driven by",
+    # phy_mdio is the one bidirectional pin and maps onto its I/O buffer
+    r"Yosys has only limited support for tri-state logic",
+    # ABC reports on its own carry boxes and on purely combinational pieces
+    r"^ABC: Warning: (AIG with boxes has internal fanout|The network is combinational)",
 ]
 
 
@@ -20,13 +22,13 @@ def main():
         sys.exit(1)
 
     problems = []
-    finished = r"End of script\." if step == "synth" else r"\d+ warnings?, \d+ errors?"
+    finished = r"End of script\." if step == "synth" else r"Program finished normally\."
     if not re.search(finished, text):
         problems.append("no end line (the tool did not finish)")
     for line in text.splitlines():
         if line.startswith("ERROR"):
             problems.append(line)
-        elif line.startswith("Warning") and not any(re.search(p, line) for p in ACCEPTED_WARNINGS):
+        elif re.search(r"(^|: )Warning: ", line) and not any(re.search(p, line.strip()) for p in ACCEPTED_WARNINGS):
             problems.append(line)
 
     if problems:

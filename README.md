@@ -22,7 +22,7 @@ commit 07c6b80 (the first full-size place and route, `runs/full_pnr`).
 | Lane retrain within 1,000 crossings | open | 850 crossings after a link loss, but 1,004 after a side reset |
 | 120 MHz on every clock, hold too, on the committed seed and one of three others | open | placement estimate 57.9 MHz on clk120, routing did not finish (`runs/full_pnr`) |
 | Units timed alone 160 MHz out of context | open | lanes 161-184 MHz (`runs/ooc_lanes`), selection and lookup 112.6 and 123.2 MHz on two seeds (`runs/ooc_select`) |
-| LUT and block RAM budget | open | 66,518 LUT4 (79%) placed against 64,000, 70 of 208 block RAMs |
+| LUT and block RAM budget | open | 69,315 LUT4 (82%) packed against 64,000, 70 of 208 block RAMs |
 | GEM receive, latency ring and event buffer, Ethernet, monitors | not built | ports kept at the top, driven idle |
 | Efficiency and fake rate from the model | met | `runs/model_study` |
 | Release checks (coverage, gate-level smoke test, four-state run, full-length rates) | not built | `make release` fails on each |
@@ -87,8 +87,10 @@ Each item has its reason. The CI run lists the known test failures by name
    path there, and the choice cycle needs six LUT levels where four fit. The
    pattern array's out-of-context result is not recorded yet.
 2. **LUT use is over the budget.** 66,518 LUT4 (79%) were placed for commit
-   07c6b80 and the RTL of 96c1eb9 packs to 70,974 (84%), against 64,000
-   budgeted and the plan's 80% line. The lane front end takes about 9,000
+   07c6b80, and the RTL of 96c1eb9 packs to 69,315 LUT4 (82%) and 81,005 of
+   83,640 logic cells (96%, carry halves included), against 64,000 LUT4
+   budgeted and the plan's 80% line. Placement at this fill is the likely
+   reason the routers did not converge. The lane front end takes about 9,000
    LUTs against 2,600, candidate selection and lookup about 12,750 against
    4,800, and the triad decoder 4,800 against 3,400. The seventeenth template
    would add more. More sharing in the array is needed, never less function.

@@ -23,8 +23,9 @@ Info: 	             EHXPLLL:       3/      4    75%
 The three PLLs were placed at the sites of the I/O ring (`X1/Y4/EHXPLL_UL`,
 `X125/Y4/EHXPLL_UR`, `X2/Y94/EHXPLL_LL`), and both edge clocks were promoted
 to their bank edge clocks. The 79% of LUT4 is above the specification's
-budget of 64,000 (77%), and the later RTL of commit 96c1eb9 packs to 70,974
-(84%).
+budget of 64,000 (77%), and the later RTL of commit 96c1eb9 packs to 69,315
+(82%), with 81,005 of 83,640 logic cells (96%) once the carry halves are
+counted.
 
 ## Placement
 
