@@ -59,15 +59,21 @@ Info: Max delay negedge clk40                    -> posedge $glbnet$clk120      
 
 ## Routing
 
-None of the three seeds finished routing before the session ended, so there
-is no routed timing report, no crossing bound from routed delays, no
-bitstream and no placement picture of this run.
+None of the three seeds had finished routing when this record was written,
+and the runs were stopped there. nextpnr writes its placed netlist only at
+the end, so there is no routed timing report, no crossing bound from routed
+delays, no bitstream and no placement picture of this run.
 
-| Seed | Router | Arcs | After about 100 minutes |
+| Seed | Router | Arcs | Last report read |
 |---|---|---|---|
-| 1 | router1 | 256,027 | 150,177 arcs still to route |
-| 2 | router1 | 256,038 | 175,140 arcs still to route |
-| 3 | router2 | | 6,672 overused wires at iteration 11 |
+| 1 | router1 | 256,027 | 124,666 arcs still to route after 4,253 s of routing |
+| 2 | router1 | 256,038 | 114,095 arcs still to route after 4,812 s of routing |
+| 3 | router2 | 256,038 | 17,817 overused wires at iteration 27, up from 6,672 at iteration 11 |
+
+```
+Info:     324000 |    68529     252476 |  236   711 |    124666|       3.42    4252.71|
+Info:     iter=27 wires=1192658 overused=17817 overuse=18095 archfail=NA
+```
 
 ## Cause and next steps
 
