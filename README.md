@@ -21,7 +21,7 @@ commit 07c6b80 (the first full-size place and route, `runs/full_pnr`).
 | Latency of at most 12 crossings, the same after every reset | met in simulation, without pad delays | worst 274.5 ns at the pins over a crossing of lane phase, identical after a machine-clock loss |
 | Lane retrain within 1,000 crossings | open | 850 crossings after a link loss, but 1,004 after a side reset |
 | 120 MHz on every clock, hold too, on the committed seed and one of three others | open | placement estimate 57.9 MHz on clk120, routing did not finish (`runs/full_pnr`) |
-| Units timed alone 160 MHz out of context | open | lanes 161-184 MHz (`runs/ooc_lanes`), selection and lookup 112.6 and 123.2 MHz on two seeds (`runs/ooc_select`) |
+| Units timed alone 160 MHz out of context | open | lanes 161-184 MHz (`runs/ooc_lanes`), pattern array 134.2 MHz best seed (`runs/ooc_pattern_array`), selection and lookup 112.6 and 123.2 MHz on two seeds (`runs/ooc_select`) |
 | LUT and block RAM budget | open | 69,315 LUT4 (82%) packed against 64,000, 70 of 208 block RAMs |
 | GEM receive, latency ring and event buffer, Ethernet, monitors | not built | ports kept at the top, driven idle |
 | Efficiency and fake rate from the model | met | `runs/model_study` |
@@ -87,7 +87,7 @@ Each item has its reason. The CI run lists the known test failures by name
    out of context on two seeds against 160 MHz, after fourteen runs and one
    added cycle (`runs/ooc_select`). Routing is 75 to 80% of every critical
    path there, and the choice cycle needs six LUT levels where four fit. The
-   pattern array's out-of-context result is not recorded yet.
+   pattern array reaches 134.2 MHz on its best seed (item 17).
 2. **LUT use is over the budget.** 66,518 LUT4 (79%) were placed for commit
    07c6b80, and the RTL of 96c1eb9 packs to 69,315 LUT4 (82%) and 81,005 of
    83,640 logic cells (96%, carry halves included), against 64,000 LUT4
@@ -138,6 +138,9 @@ Each item has its reason. The CI run lists the known test failures by name
 16. **Release checks are not built:** line coverage, the gate-level smoke
     test, the four-state Icarus run and the full-length rate runs. `make
     release` fails on each of them.
-17. **The pattern array has no out-of-context record yet.** Its unit
-    testbench passes, but its own timing runs at 160 MHz were not finished
-    and are not recorded in `runs/`.
+17. **The pattern array misses 160 MHz out of context.** Its best routed
+    seed reached 134.2 MHz after five attempts (`runs/ooc_pattern_array`).
+    Every critical path carries a position's sums to keys up to 14 positions
+    away over 3 to 5 ns of routing, and the five cycles of its schedule are
+    all used. The whole-design flow does not yet drop the unused carry
+    outputs, which costs two logic cells per carry chain.
