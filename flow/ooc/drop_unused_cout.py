@@ -1,10 +1,4 @@
 #!/usr/bin/env python3
-"""Disconnect the carry output of every CCU2C whose net has no other load.
-
-yosys leaves the last COUT of each carry chain on a net of its own, and
-nextpnr-ecp5 then packs a feed-out carry cell (two TRELLIS_COMB) for it.
-The netlist logic is unchanged.
-"""
 import json
 import sys
 
@@ -17,6 +11,9 @@ def main():
     except (OSError, ValueError) as error:
         sys.exit(f"drop_unused_cout: cannot read {sys.argv[1]}: {error}")
 
+    # yosys leaves the last COUT of every carry chain on a net of its own, and
+    # nextpnr packs a feed-out cell of two TRELLIS_COMB for each. Carry outputs
+    # without a load are disconnected, which leaves the logic unchanged.
     dropped = 0
     for module in design.get("modules", {}).values():
         loads = {}

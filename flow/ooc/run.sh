@@ -1,12 +1,9 @@
 #!/usr/bin/env bash
-# Usage: flow/ooc/run.sh TOP FILE...
-# Settings from the environment: SEEDS (default "1 2"), FREQ in MHz (160),
-# OUT (build/ooc/TOP), INCLUDE (-I rtl -I rtl/generated).
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
 if [ $# -lt 2 ]; then
-  echo "usage: flow/ooc/run.sh TOP FILE..." >&2
+  echo "usage: [SEEDS=\"1 2\"] [FREQ=160] [OUT=build/ooc/TOP] [INCLUDE=\"-I rtl -I rtl/generated\"] flow/ooc/run.sh TOP FILE..." >&2
   exit 2
 fi
 top=$1
