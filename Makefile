@@ -39,7 +39,12 @@ synth: $(BUILD)/synth/tmb_top.json
 $(BUILD)/synth/tmb_top.json: $(BUILD)/synth/inputs.sha256
 	$(YOSYS) -q -l $(BUILD)/synth/yosys.log -c flow/synth.tcl
 
-pack: $(BUILD)/synth/tmb_top.json
+# Every carry chain from yosys ends on a carry output without a load, for
+# which nextpnr packs a feed-out cell of two logic cells. They are dropped.
+$(BUILD)/synth/tmb_top_pnr.json: $(BUILD)/synth/tmb_top.json flow/drop_unused_cout.py
+	python3 flow/drop_unused_cout.py $< $@
+
+pack: $(BUILD)/synth/tmb_top_pnr.json
 	mkdir -p $(BUILD)/pack
 	$(NEXTPNR) $(DEVICE) --json $< --lpf $(LPF) --pack-only --report $(BUILD)/pack/report.json \
 	  -l $(BUILD)/pack/nextpnr.log -q
@@ -52,7 +57,7 @@ planted:
 	tools/plant_bugs.py run
 
 # FULL-SIZE PLACE AND ROUTE, FOUR SEEDS SIDE BY SIDE
-full: $(BUILD)/synth/tmb_top.json
+full: $(BUILD)/synth/tmb_top_pnr.json
 	flow/pnr_seeds.sh $(SEEDS)
 
 release: full

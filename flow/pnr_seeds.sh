@@ -2,7 +2,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-netlist=build/synth/tmb_top.json
+netlist=build/synth/tmb_top_pnr.json
 [ -f "$netlist" ] || { echo "FAIL pnr: $netlist missing"; echo "0 passed, 1 failed"; exit 1; }
 
 # A seed is rerun only when the content of its inputs changed

@@ -1,13 +1,13 @@
+// Template scoring array, best template and rank of one slice of 43 keys per cycle.
 `default_nettype none
 
-// Template scoring array that keeps the best template at 43 key columns, one key slice per cycle.
-
-// The unit has no reset, so the valid strobes take their power-up value from
-// the bitstream and are flushed by image_valid within six cycles.
+// The unit has no reset port, so the valid strobes carry power-up values and
+// are flushed by image_valid within six cycles.
 /* verilator lint_off PROCASSINIT */
 module pattern_array (
     input  wire               clk,
     input  wire               image_valid,
+    input  wire [19:0]        image_load,     // copies of image_valid for the shift register
     input  wire [1023:0]      image,
     input  wire [31:0]        weights,
     output reg                key_valid = 1'b0,
@@ -21,14 +21,22 @@ module pattern_array (
 // GEOMETRY
 localparam integer COLUMNS = 43;
 localparam integer LAYERS = 8;
-localparam integer PAIRS = LAYERS / 2;
+localparam integer KEY_LAYER = 2;
+localparam integer GEM_LAYER = 6;                          // GEM layers 6 and 7 share their centres
+localparam integer PAIRS = 3;
 localparam integer STRIPS = 128;
 localparam integer WIDTH = STRIPS + 2 * TEMPLATE_REACH;   // padded layer
-localparam integer RANK_BITS = 11;
+localparam integer PART_BITS = 10;                         // rank without the key layer
+localparam integer SUM_BITS = 6;
+
+// Layers of each pair, first layer in the low byte. Layer 6 stands for the
+// sum of both GEM layers. This pairing needs the fewest shared sums.
+localparam [PAIRS*64-1:0] PAIR_LAYERS = {32'd5, 32'd4, 32'd3, 32'd1, 32'd6, 32'd0};
 
 // ELABORATION TABLES
-// The generate blocks below read these tables thousands of times. They use
-// part-selects only, because yosys takes about 10 ms per constant function call.
+// Generate blocks read these tables with part-selects only. yosys takes about
+// 10 ms per constant function call, and thousands of calls made elaboration
+// take minutes.
 
 // Centres sign-extended to 32 bits, template t layer L in field 8t+L
 function [NUM_TEMPLATES*8*32-1:0] centre_table;
@@ -45,8 +53,28 @@ endfunction
 
 localparam [NUM_TEMPLATES*8*32-1:0] CENTRE_TABLE = centre_table(NUM_TEMPLATES);
 
-// Per layer: lowest centre, highest centre, first window index. A layer has
-// windows from its lowest centre to 42 past its highest.
+// The key layer must sit at the key in every template, and both GEM layers
+// at one centre, because the array adds them outside the template sums.
+function integer table_fits;
+    input integer templates;
+    integer t;
+    begin
+        table_fits = 1;
+        for (t = 0; t < templates; t = t + 1)
+            if (CENTRE_TABLE[32*(8*t+KEY_LAYER) +: 32] != 0
+                || CENTRE_TABLE[32*(8*t+6) +: 32] != CENTRE_TABLE[32*(8*t+7) +: 32])
+                table_fits = 0;
+    end
+endfunction
+
+generate
+    if (table_fits(NUM_TEMPLATES) == 0) begin : unsupported
+        pattern_array_needs_key_layer_at_zero_and_equal_gem_centres error ();
+    end
+endgenerate
+
+// Per layer: lowest centre, highest centre, first window index. The windows
+// of a layer run from its lowest centre to 42 past its highest.
 function [LAYERS*96-1:0] layer_table;
     input integer layers;
     integer layer;
@@ -73,17 +101,19 @@ function [LAYERS*96-1:0] layer_table;
     end
 endfunction
 
-// Per pair and template: group leader, then for a leader the lowest and
+// Per pair and template: group head, then for a head the lowest and
 // highest centre of its first layer over the group and its first sum index.
 // The top field holds the number of sums. Templates with one offset between
-// the two layers of a pair form a group and share one row of pair sums, led
-// by the lowest template number.
+// the two layers of a pair form a group and share one row of pair sums. The
+// head of a group is its lowest template number.
 function [PAIRS*NUM_TEMPLATES*128+31:0] pair_table;
     input integer pairs;
     integer pair;
+    integer first_layer;
+    integer second_layer;
     integer t;
     integer member;
-    integer lead;
+    integer head;
     integer offset;
     integer first;
     integer low;
@@ -92,22 +122,24 @@ function [PAIRS*NUM_TEMPLATES*128+31:0] pair_table;
     begin
         base = 0;
         pair_table = {PAIRS*NUM_TEMPLATES*4+1{32'd0}};
-        for (pair = 0; pair < pairs; pair = pair + 1)
+        for (pair = 0; pair < pairs; pair = pair + 1) begin
+            first_layer = PAIR_LAYERS[64*pair +: 32];
+            second_layer = PAIR_LAYERS[64*pair+32 +: 32];
             for (t = 0; t < NUM_TEMPLATES; t = t + 1) begin
-                offset = CENTRE_TABLE[32*(8*t+2*pair+1) +: 32] - CENTRE_TABLE[32*(8*t+2*pair) +: 32];
-                lead = t;
+                offset = CENTRE_TABLE[32*(8*t+second_layer) +: 32] - CENTRE_TABLE[32*(8*t+first_layer) +: 32];
+                head = t;
                 for (member = t - 1; member >= 0; member = member - 1)
-                    if (CENTRE_TABLE[32*(8*member+2*pair+1) +: 32] - CENTRE_TABLE[32*(8*member+2*pair) +: 32]
-                        == offset)
-                        lead = member;
-                pair_table[128*(pair*NUM_TEMPLATES+t) +: 32] = lead;
+                    if (CENTRE_TABLE[32*(8*member+second_layer) +: 32]
+                        - CENTRE_TABLE[32*(8*member+first_layer) +: 32] == offset)
+                        head = member;
+                pair_table[128*(pair*NUM_TEMPLATES+t) +: 32] = head;
 
-                if (lead == t) begin
-                    low = CENTRE_TABLE[32*(8*t+2*pair) +: 32];
+                if (head == t) begin
+                    low = CENTRE_TABLE[32*(8*t+first_layer) +: 32];
                     high = low;
                     for (member = t + 1; member < NUM_TEMPLATES; member = member + 1) begin
-                        first = CENTRE_TABLE[32*(8*member+2*pair) +: 32];
-                        if (CENTRE_TABLE[32*(8*member+2*pair+1) +: 32] - first == offset) begin
+                        first = CENTRE_TABLE[32*(8*member+first_layer) +: 32];
+                        if (CENTRE_TABLE[32*(8*member+second_layer) +: 32] - first == offset) begin
                             if (first < low)
                                 low = first;
                             if (first > high)
@@ -118,7 +150,15 @@ function [PAIRS*NUM_TEMPLATES*128+31:0] pair_table;
                     base = base + high - low + COLUMNS;
                 end
             end
+        end
         pair_table[128*PAIRS*NUM_TEMPLATES +: 32] = base;
+    end
+endfunction
+
+function [1:0] popcount3;
+    input [2:0] bits;
+    begin
+        popcount3 = {(bits[0] & bits[1]) | (bits[2] & (bits[0] ^ bits[1])), ^bits};
     end
 endfunction
 
@@ -141,9 +181,10 @@ function [NUM_TEMPLATES*12*32-1:0] start_table;
     integer t;
     integer layer;
     integer pair;
-    integer lead;
+    integer head;
     integer centre;
     begin
+        start_table = {NUM_TEMPLATES*12{32'd0}};
         for (t = 0; t < templates; t = t + 1) begin
             for (layer = 0; layer < LAYERS; layer = layer + 1) begin
                 centre = CENTRE_TABLE[32*(8*t+layer) +: 32];
@@ -151,10 +192,10 @@ function [NUM_TEMPLATES*12*32-1:0] start_table;
                                                      - LAYER_TABLE[96*layer +: 32];
             end
             for (pair = 0; pair < PAIRS; pair = pair + 1) begin
-                centre = CENTRE_TABLE[32*(8*t+2*pair) +: 32];
-                lead = PAIR_TABLE[128*(pair*NUM_TEMPLATES+t) +: 32];
-                start_table[32*(12*t+8+pair) +: 32] = PAIR_TABLE[128*(pair*NUM_TEMPLATES+lead)+96 +: 32] + centre
-                                                      - PAIR_TABLE[128*(pair*NUM_TEMPLATES+lead)+32 +: 32];
+                centre = CENTRE_TABLE[32*(8*t+PAIR_LAYERS[64*pair +: 32]) +: 32];
+                head = PAIR_TABLE[128*(pair*NUM_TEMPLATES+t) +: 32];
+                start_table[32*(12*t+8+pair) +: 32] = PAIR_TABLE[128*(pair*NUM_TEMPLATES+head)+96 +: 32] + centre
+                                                      - PAIR_TABLE[128*(pair*NUM_TEMPLATES+head)+32 +: 32];
             end
         end
     end
@@ -166,39 +207,53 @@ localparam integer WINDOWS = LAYER_TABLE[96*(LAYERS-1)+64 +: 32] + LAYER_TABLE[9
                              - LAYER_TABLE[96*(LAYERS-1) +: 32] + COLUMNS;
 localparam integer SUMS = PAIR_TABLE[128*PAIRS*NUM_TEMPLATES +: 32];
 
-genvar layer, position, copy, pair, lead, column;
+genvar layer, position, copy, pair, head, column, half;
 
 // IMAGE SHIFT REGISTER
-// Each cycle moves the next slice of 43 keys under the columns, so a column
-// always reads the same register positions.
-
-// Pad positions that no window reaches in any slice are left for synthesis to remove.
+// Pad positions that no window reaches are left for synthesis to remove.
+// Each half row loads on its own copy of image_valid, which keeps the
+// fan-out of the load strobe to about 80.
 /* verilator lint_off UNUSEDSIGNAL */
 reg [LAYERS*WIDTH-1:0] strip;
 reg [2*WIDTH-1:0]      gem_pair;             // OR of neighbours in the GEM layers
 /* verilator lint_on UNUSEDSIGNAL */
 reg [5:0]              valid_delay = 6'd0;   // bit i is image_valid i+1 cycles late
 
+localparam integer HALF_WIDTH = WIDTH / 2;
+
 // The GEM rows also keep the OR of each position with the next one. It comes
-// free in the load multiplexer and brings the 5-wide window down to one LUT.
+// free in the load multiplexer and leaves the 5-wide window a 3-input OR.
 generate
     for (layer = 0; layer < LAYERS; layer = layer + 1) begin : shift
         wire [WIDTH-1:0] padded = {{TEMPLATE_REACH{1'b0}}, image[layer*STRIPS +: STRIPS], {TEMPLATE_REACH{1'b0}}};
+        wire [WIDTH-1:0] shifted = {{COLUMNS{1'b0}}, strip[layer*WIDTH+COLUMNS +: WIDTH-COLUMNS]};
 
-        always @(posedge clk)
-            if (image_valid)
-                strip[layer*WIDTH +: WIDTH] <= padded;
-            else
-                strip[layer*WIDTH +: WIDTH] <= {{COLUMNS{1'b0}}, strip[layer*WIDTH+COLUMNS +: WIDTH-COLUMNS]};
+        for (half = 0; half < 2; half = half + 1) begin : part
+            localparam integer LOW = half * HALF_WIDTH;
+            localparam integer SIZE = half == 0 ? HALF_WIDTH : WIDTH - HALF_WIDTH;
+
+            always @(posedge clk)
+                if (image_load[2*layer+half])
+                    strip[layer*WIDTH+LOW +: SIZE] <= padded[LOW +: SIZE];
+                else
+                    strip[layer*WIDTH+LOW +: SIZE] <= shifted[LOW +: SIZE];
+        end
 
         if (layer >= 6) begin : neighbours
             localparam integer ROW = (layer - 6) * WIDTH;
+            wire [WIDTH-1:0] pair_padded = padded | {1'b0, padded[WIDTH-1:1]};
+            wire [WIDTH-1:0] pair_shifted = {{COLUMNS{1'b0}}, gem_pair[ROW+COLUMNS +: WIDTH-COLUMNS]};
 
-            always @(posedge clk)
-                if (image_valid)
-                    gem_pair[ROW +: WIDTH] <= padded | {1'b0, padded[WIDTH-1:1]};
-                else
-                    gem_pair[ROW +: WIDTH] <= {{COLUMNS{1'b0}}, gem_pair[ROW+COLUMNS +: WIDTH-COLUMNS]};
+            for (half = 0; half < 2; half = half + 1) begin : part
+                localparam integer LOW = half * HALF_WIDTH;
+                localparam integer SIZE = half == 0 ? HALF_WIDTH : WIDTH - HALF_WIDTH;
+
+                always @(posedge clk)
+                    if (image_load[16+2*(layer-6)+half])
+                        gem_pair[ROW+LOW +: SIZE] <= pair_padded[LOW +: SIZE];
+                    else
+                        gem_pair[ROW+LOW +: SIZE] <= pair_shifted[LOW +: SIZE];
+            end
         end
     end
 endgenerate
@@ -206,19 +261,23 @@ endgenerate
 always @(posedge clk)
     valid_delay <= {valid_delay[4:0], image_valid};
 
-// WINDOW OR AND WEIGHT MASK
-// Every group of eight positions has its own copy of the layer weight, kept
-// apart in synthesis, to cut the fan-out of the weight register.
+// MASKED WEIGHTS
+// Every group of eight positions has its own copy of the layer weight, and
+// keep stops synthesis from merging the copies back into one register.
 localparam integer WEIGHT_GROUP = 8;
 
+// The key layer has no masked weights of its own.
+/* verilator lint_off UNUSEDSIGNAL */
 wire [4*WINDOWS-1:0] masked;
+/* verilator lint_on UNUSEDSIGNAL */
+wire [4*COLUMNS-1:0] key_weight;
 
 generate
     for (layer = 0; layer < LAYERS; layer = layer + 1) begin : window
         localparam integer LOW = LAYER_TABLE[96*layer +: 32];
         localparam integer HIGH = LAYER_TABLE[96*layer+32 +: 32];
         localparam integer BASE = LAYER_TABLE[96*layer+64 +: 32];
-        localparam integer HALF = layer == 2 ? 0 : layer >= 6 ? 2 : 1;
+        localparam integer HALF = layer == KEY_LAYER ? 0 : layer >= 6 ? 2 : 1;
         localparam integer COPIES = (HIGH - LOW + COLUMNS + WEIGHT_GROUP - 1) / WEIGHT_GROUP;
 
         wire [4*COPIES-1:0] weight;
@@ -236,46 +295,76 @@ generate
 
         for (position = 0; position < HIGH - LOW + COLUMNS; position = position + 1) begin : at
             localparam integer CENTRE = layer * WIDTH + TEMPLATE_REACH + LOW + position;
-            wire any;
 
-            if (HALF == 2) begin : gem
-                localparam integer ROW = (layer - 6) * WIDTH - layer * WIDTH;
-                assign any = gem_pair[ROW+CENTRE-2] | gem_pair[ROW+CENTRE] | strip[CENTRE+2];
-            end else begin : cathode
-                assign any = |strip[CENTRE-HALF +: 2*HALF+1];
+            if (layer == KEY_LAYER) begin : key
+                assign key_weight[4*position +: 4] = weight[4*(position/WEIGHT_GROUP) +: 4];
+                assign masked[4*(BASE+position) +: 4] = 4'd0;
+            end else begin : scored
+                wire any;
+
+                if (HALF == 2) begin : gem
+                    localparam integer ROW = (layer - 6) * WIDTH - layer * WIDTH;
+                    assign any = gem_pair[ROW+CENTRE-2] | gem_pair[ROW+CENTRE] | strip[CENTRE+2];
+                end else begin : cathode
+                    assign any = |strip[CENTRE-HALF +: 2*HALF+1];
+                end
+
+                assign masked[4*(BASE+position) +: 4] = weight[4*(position/WEIGHT_GROUP) +: 4] & {4{any}};
             end
-
-            assign masked[4*(BASE+position) +: 4] = weight[4*(position/WEIGHT_GROUP) +: 4] & {4{any}};
         end
     end
 endgenerate
 
+// GEM LAYER SUM
+localparam integer GEM_LOW = LAYER_TABLE[96*GEM_LAYER +: 32];
+localparam integer GEM_SPAN = LAYER_TABLE[96*GEM_LAYER+32 +: 32] - GEM_LOW + COLUMNS;
+localparam integer GEM_BASE = LAYER_TABLE[96*GEM_LAYER+64 +: 32];
+localparam integer SECOND_GEM_BASE = LAYER_TABLE[96*(GEM_LAYER+1)+64 +: 32];
+
+wire [5*GEM_SPAN-1:0] gem_sum;
+
+generate
+    for (position = 0; position < GEM_SPAN; position = position + 1) begin : gem_layers
+        assign gem_sum[5*position +: 5] = {1'b0, masked[4*(GEM_BASE+position) +: 4]}
+                                          + {1'b0, masked[4*(SECOND_GEM_BASE+position) +: 4]};
+    end
+endgenerate
+
 // PAIR SUMS
-wire [5*SUMS-1:0] pair_sum;
+wire [SUM_BITS*SUMS-1:0] pair_sum;
 
 generate
     for (pair = 0; pair < PAIRS; pair = pair + 1) begin : pairs
-        localparam integer FIRST_LOW = LAYER_TABLE[96*(2*pair) +: 32];
-        localparam integer FIRST_BASE = LAYER_TABLE[96*(2*pair)+64 +: 32];
-        localparam integer SECOND_LOW = LAYER_TABLE[96*(2*pair+1) +: 32];
-        localparam integer SECOND_BASE = LAYER_TABLE[96*(2*pair+1)+64 +: 32];
+        localparam integer FIRST_LAYER = PAIR_LAYERS[64*pair +: 32];
+        localparam integer SECOND_LAYER = PAIR_LAYERS[64*pair+32 +: 32];
+        localparam integer FIRST_LOW = LAYER_TABLE[96*FIRST_LAYER +: 32];
+        localparam integer FIRST_BASE = LAYER_TABLE[96*FIRST_LAYER+64 +: 32];
+        localparam integer SECOND_LOW = LAYER_TABLE[96*SECOND_LAYER +: 32];
+        localparam integer SECOND_BASE = LAYER_TABLE[96*SECOND_LAYER+64 +: 32];
 
-        for (lead = 0; lead < NUM_TEMPLATES; lead = lead + 1) begin : group
-            localparam integer ENTRY = 128 * (pair * NUM_TEMPLATES + lead);
-            localparam integer LEADER = PAIR_TABLE[ENTRY +: 32];
+        for (head = 0; head < NUM_TEMPLATES; head = head + 1) begin : group
+            localparam integer ENTRY = 128 * (pair * NUM_TEMPLATES + head);
+            localparam integer GROUP_HEAD = PAIR_TABLE[ENTRY +: 32];
             localparam integer LOW = PAIR_TABLE[ENTRY+32 +: 32];
             localparam integer HIGH = PAIR_TABLE[ENTRY+64 +: 32];
             localparam integer BASE = PAIR_TABLE[ENTRY+96 +: 32];
-            localparam integer OFFSET = CENTRE_TABLE[32*(8*lead+2*pair+1) +: 32]
-                                        - CENTRE_TABLE[32*(8*lead+2*pair) +: 32];
+            localparam integer OFFSET = CENTRE_TABLE[32*(8*head+SECOND_LAYER) +: 32]
+                                        - CENTRE_TABLE[32*(8*head+FIRST_LAYER) +: 32];
 
-            if (LEADER == lead) begin : shared
+            if (GROUP_HEAD == head) begin : shared
                 for (position = 0; position < HIGH - LOW + COLUMNS; position = position + 1) begin : at
                     localparam integer FIRST = FIRST_BASE + LOW + position - FIRST_LOW;
-                    localparam integer SECOND = SECOND_BASE + LOW + position + OFFSET - SECOND_LOW;
+                    localparam integer SECOND = LOW + position + OFFSET - SECOND_LOW;
+                    wire [4:0] second_term;
 
-                    assign pair_sum[5*(BASE+position) +: 5] = {1'b0, masked[4*FIRST +: 4]}
-                                                             + {1'b0, masked[4*SECOND +: 4]};
+                    if (SECOND_LAYER == GEM_LAYER) begin : gem
+                        assign second_term = gem_sum[5*SECOND +: 5];
+                    end else begin : cathode
+                        assign second_term = {1'b0, masked[4*(SECOND_BASE+SECOND) +: 4]};
+                    end
+
+                    assign pair_sum[SUM_BITS*(BASE+position) +: SUM_BITS] = {2'b00, masked[4*FIRST +: 4]}
+                                                                            + {1'b0, second_term};
                 end
             end
         end
@@ -283,22 +372,22 @@ generate
 endgenerate
 
 // POSITION REGISTERS
-// Pair sums and raw image rows are read by keys up to the template reach away
-// on either side. Each is held twice, one copy for the keys on its left
-// (templates with a positive centre) and one for those on its right, so that
-// each copy can be placed near its own readers. A copy that no template reads
-// is not built. The window OR for the layer count is done after the register,
-// so the masked weights above take a single LUT.
+// Pair sums and raw rows are read by keys up to the template reach away on
+// both sides, so each is held twice: one copy for the keys on its left
+// (templates with a positive centre) and one for those on its right. A copy
+// that no template reads is not built. The window OR of the layer count is
+// taken after the register, which keeps the mask before it to one LUT.
 localparam integer ROWS = WINDOWS + 4 * LAYERS;    // raw rows, window range plus two each side
 
+// Copies that no template reads are neither driven nor read.
 /* verilator lint_off UNDRIVEN */
 /* verilator lint_off UNUSEDSIGNAL */
-reg [ROWS-1:0]     row_left;
-reg [ROWS-1:0]     row_right;
-reg [ROWS-1:0]     pair_row_left;       // GEM neighbour rows
-reg [ROWS-1:0]     pair_row_right;
-reg [5*SUMS-1:0]   sum_left;
-reg [5*SUMS-1:0]   sum_right;
+reg [ROWS-1:0]          row_left;
+reg [ROWS-1:0]          row_right;
+reg [ROWS-1:0]          pair_row_left;       // GEM neighbour rows
+reg [ROWS-1:0]          pair_row_right;
+reg [SUM_BITS*SUMS-1:0] sum_left;
+reg [SUM_BITS*SUMS-1:0] sum_right;
 /* verilator lint_on UNUSEDSIGNAL */
 /* verilator lint_on UNDRIVEN */
 
@@ -308,12 +397,12 @@ generate
         localparam integer HIGH = LAYER_TABLE[96*layer+32 +: 32];
         localparam integer BASE = LAYER_TABLE[96*layer+64 +: 32];
         localparam integer SPAN = HIGH - LOW + COLUMNS;
-        localparam integer HALF = layer == 2 ? 0 : layer >= 6 ? 2 : 1;
+        localparam integer HALF = layer >= 6 ? 2 : 1;
         localparam integer FIRST = layer * WIDTH + TEMPLATE_REACH + LOW;   // strip bit of window 0
         localparam integer GEM_FIRST = (layer - 6) * WIDTH + TEMPLATE_REACH + LOW;
         localparam integer ROW_BASE = BASE + 4 * layer;
 
-        if (HIGH > 0) begin : left
+        if (layer != KEY_LAYER && HIGH > 0) begin : left
             if (HALF == 2) begin : gem
                 (* keep *)
                 always @(posedge clk) begin
@@ -326,7 +415,7 @@ generate
                     row_left[ROW_BASE+2-HALF +: SPAN+2*HALF] <= strip[FIRST-HALF +: SPAN+2*HALF];
             end
         end
-        if (LOW <= 0) begin : right
+        if (layer != KEY_LAYER && LOW <= 0) begin : right
             if (HALF == 2) begin : gem
                 (* keep *)
                 always @(posedge clk) begin
@@ -342,29 +431,50 @@ generate
     end
 
     for (pair = 0; pair < PAIRS; pair = pair + 1) begin : sum_copy
-        for (lead = 0; lead < NUM_TEMPLATES; lead = lead + 1) begin : group
-            localparam integer ENTRY = 128 * (pair * NUM_TEMPLATES + lead);
-            localparam integer LEADER = PAIR_TABLE[ENTRY +: 32];
+        for (head = 0; head < NUM_TEMPLATES; head = head + 1) begin : group
+            localparam integer ENTRY = 128 * (pair * NUM_TEMPLATES + head);
+            localparam integer GROUP_HEAD = PAIR_TABLE[ENTRY +: 32];
             localparam integer LOW = PAIR_TABLE[ENTRY+32 +: 32];
             localparam integer HIGH = PAIR_TABLE[ENTRY+64 +: 32];
             localparam integer BASE = PAIR_TABLE[ENTRY+96 +: 32];
             localparam integer SPAN = HIGH - LOW + COLUMNS;
 
-            if (LEADER == lead && HIGH > 0) begin : left
+            if (GROUP_HEAD == head && HIGH > 0) begin : left
                 (* keep *)
                 always @(posedge clk)
-                    sum_left[5*BASE +: 5*SPAN] <= pair_sum[5*BASE +: 5*SPAN];
+                    sum_left[SUM_BITS*BASE +: SUM_BITS*SPAN] <= pair_sum[SUM_BITS*BASE +: SUM_BITS*SPAN];
             end
-            if (LEADER == lead && LOW <= 0) begin : right
+            if (GROUP_HEAD == head && LOW <= 0) begin : right
                 (* keep *)
                 always @(posedge clk)
-                    sum_right[5*BASE +: 5*SPAN] <= pair_sum[5*BASE +: 5*SPAN];
+                    sum_right[SUM_BITS*BASE +: SUM_BITS*SPAN] <= pair_sum[SUM_BITS*BASE +: SUM_BITS*SPAN];
             end
         end
     end
 endgenerate
 
+// KEY LAYER TERM
+// The key layer sits at the key in every template, so its hit and weight
+// are added once per key after the best template is found, three cycles on.
+reg [5*COLUMNS-1:0] key_term;
+reg [5*COLUMNS-1:0] key_term_ranked;
+reg [5*COLUMNS-1:0] key_term_held;
+
+generate
+    for (column = 0; column < COLUMNS; column = column + 1) begin : key_layer
+        always @(posedge clk)
+            key_term[5*column +: 5] <= strip[KEY_LAYER*WIDTH+TEMPLATE_REACH+column]
+                                       ? {1'b1, key_weight[4*column +: 4]} : 5'd0;
+    end
+endgenerate
+
+always @(posedge clk) begin
+    key_term_ranked <= key_term;
+    key_term_held <= key_term_ranked;
+end
+
 // WINDOW OR FOR THE LAYER COUNT
+// Only the sides that templates read are built.
 /* verilator lint_off UNDRIVEN */
 /* verilator lint_off UNUSEDSIGNAL */
 wire [WINDOWS-1:0] hit_left;
@@ -378,10 +488,10 @@ generate
         localparam integer HIGH = LAYER_TABLE[96*layer+32 +: 32];
         localparam integer BASE = LAYER_TABLE[96*layer+64 +: 32];
         localparam integer SPAN = HIGH - LOW + COLUMNS;
-        localparam integer HALF = layer == 2 ? 0 : layer >= 6 ? 2 : 1;
+        localparam integer HALF = layer >= 6 ? 2 : 1;
         localparam integer ROW = BASE + 4 * layer + 2;   // row bit of window 0
 
-        for (position = 0; position < SPAN; position = position + 1) begin : at
+        for (position = 0; position < SPAN && layer != KEY_LAYER; position = position + 1) begin : at
             if (HALF == 2) begin : gem
                 if (HIGH > 0) begin : left
                     assign hit_left[BASE+position] = pair_row_left[ROW+position-2] | pair_row_left[ROW+position]
@@ -403,11 +513,14 @@ generate
     end
 endgenerate
 
-// RANK PER KEY AND TEMPLATE
-reg [COLUMNS*NUM_TEMPLATES*RANK_BITS-1:0] rank_next;
-reg [COLUMNS*NUM_TEMPLATES*RANK_BITS-1:0] rank;
-reg [LAYERS-1:0]                          layer_hit;
-reg [PAIRS*5-1:0]                         pair_value;
+// PARTIAL RANK PER KEY AND TEMPLATE
+// Layer count and weight sum of the seven layers other than the key layer.
+reg [COLUMNS*NUM_TEMPLATES*PART_BITS-1:0] part_next;
+reg [COLUMNS*NUM_TEMPLATES*PART_BITS-1:0] part;
+/* verilator lint_off UNUSEDSIGNAL */
+reg [LAYERS-1:0]                          layer_hit;         // key layer bit unused
+/* verilator lint_on UNUSEDSIGNAL */
+reg [PAIRS*SUM_BITS-1:0]                  pair_value;
 integer t;
 integer c;
 integer l;
@@ -417,30 +530,33 @@ integer index;
 always @* begin
     for (t = 0; t < NUM_TEMPLATES; t = t + 1)
         for (c = 0; c < COLUMNS; c = c + 1) begin
-            for (l = 0; l < LAYERS; l = l + 1) begin
-                centre = CENTRE_TABLE[32*(8*t+l) +: 32];
-                index = START_TABLE[32*(12*t+l) +: 32] + c;
-                layer_hit[l] = centre > 0 ? hit_left[index] : hit_right[index];
-            end
+            layer_hit = {LAYERS{1'b0}};
+            for (l = 0; l < LAYERS; l = l + 1)
+                if (l != KEY_LAYER) begin
+                    centre = CENTRE_TABLE[32*(8*t+l) +: 32];
+                    index = START_TABLE[32*(12*t+l) +: 32] + c;
+                    layer_hit[l] = centre > 0 ? hit_left[index] : hit_right[index];
+                end
             for (l = 0; l < PAIRS; l = l + 1) begin
-                centre = CENTRE_TABLE[32*(8*t+2*l) +: 32];
+                centre = CENTRE_TABLE[32*(8*t+PAIR_LAYERS[64*l +: 32]) +: 32];
                 index = START_TABLE[32*(12*t+8+l) +: 32] + c;
-                pair_value[5*l +: 5] = centre > 0 ? sum_left[5*index +: 5] : sum_right[5*index +: 5];
+                pair_value[SUM_BITS*l +: SUM_BITS] = centre > 0 ? sum_left[SUM_BITS*index +: SUM_BITS]
+                                                                : sum_right[SUM_BITS*index +: SUM_BITS];
             end
-            rank_next[RANK_BITS*(c*NUM_TEMPLATES+t) +: RANK_BITS] = {
-                {1'b0, popcount4(layer_hit[7:4])} + {1'b0, popcount4(layer_hit[3:0])},
-                {1'b0, {1'b0, pair_value[15 +: 5]} + {1'b0, pair_value[10 +: 5]}}
-                + {1'b0, {1'b0, pair_value[5 +: 5]} + {1'b0, pair_value[0 +: 5]}}
+            part_next[PART_BITS*(c*NUM_TEMPLATES+t) +: PART_BITS] = {
+                popcount4({layer_hit[4:3], layer_hit[1:0]}) + {1'b0, popcount3(layer_hit[7:5])},
+                {1'b0, pair_value[0 +: SUM_BITS]} + {1'b0, pair_value[SUM_BITS +: SUM_BITS]}
+                + {1'b0, pair_value[2*SUM_BITS +: SUM_BITS]}
             };
         end
 end
 
 always @(posedge clk)
-    rank <= rank_next;
+    part <= part_next;
 
 // BEST TEMPLATE PER KEY
-wire [COLUMNS*RANK_BITS-1:0] best_rank;
-wire [COLUMNS*5-1:0]         best_template;
+wire [COLUMNS*11-1:0] best_rank;
+wire [COLUMNS*5-1:0]  best_template;
 
 generate
     for (column = 0; column < COLUMNS; column = column + 1) begin : key
@@ -448,22 +564,23 @@ generate
             .TEMPLATES     (NUM_TEMPLATES)
         ) tree (
             .clk           (clk),
-            .ranks         (rank[RANK_BITS*NUM_TEMPLATES*column +: RANK_BITS*NUM_TEMPLATES]),
-            .best_rank     (best_rank[RANK_BITS*column +: RANK_BITS]),
+            .ranks         (part[PART_BITS*NUM_TEMPLATES*column +: PART_BITS*NUM_TEMPLATES]),
+            .key_term      (key_term_held[5*column +: 5]),
+            .best_rank     (best_rank[11*column +: 11]),
             .best_template (best_template[5*column +: 5])
         );
     end
 endgenerate
 
 // OUTPUT REGISTER
-// Column 42 of slice 2 is key 128, which does not exist, so it reads rank 0.
+// Column 42 of slice 2 would be key 128 and reads rank 0.
 always @(posedge clk) begin
     key_valid <= |valid_delay[5:3];
     key_slice <= valid_delay[5:4];
     key_rank <= best_rank;
     key_template <= best_template;
     if (valid_delay[5]) begin
-        key_rank[RANK_BITS*(COLUMNS-1) +: RANK_BITS] <= {RANK_BITS{1'b0}};
+        key_rank[11*(COLUMNS-1) +: 11] <= 11'd0;
         key_template[5*(COLUMNS-1) +: 5] <= 5'd0;
     end
 end

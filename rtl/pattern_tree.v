@@ -1,16 +1,18 @@
+// Best-template tree of one key column, with ties to the lowest template number.
 `default_nettype none
 
-// Best-template tree of one key column, with ties going to the lowest template number.
 module pattern_tree #(
     parameter integer TEMPLATES = 16
 ) (
-    input  wire                   clk,
-    input  wire [TEMPLATES*11-1:0] ranks,
-    output wire [10:0]            best_rank,
-    output wire [4:0]             best_template
+    input  wire                    clk,
+    input  wire [TEMPLATES*10-1:0] ranks,            // without the key layer
+    input  wire [4:0]              key_term,         // key layer hit and weight, one cycle after ranks
+    output wire [10:0]             best_rank,
+    output wire [4:0]              best_template
 );
 
-localparam integer ENTRY_BITS = 16;                 // rank and template number
+localparam integer RANK_BITS = 10;
+localparam integer ENTRY_BITS = RANK_BITS + 5;      // rank and template number
 
 // Entry count and first node of each level
 function [8*64-1:0] level_table;
@@ -46,29 +48,32 @@ localparam integer    NODES = LEVEL_TABLE[64*LEVELS+32 +: 32] + 1;
 
 genvar template_number, level, index;
 
-// The register after level 2 and the caller's output register keep the
-// latency fixed for 3 to 32 templates.
+// The register after level 2 and the caller's output register give the same
+// latency for 3 to 32 templates. Any other count stops elaboration here.
 generate
     if (TEMPLATES < 3 || TEMPLATES > 32) begin : unsupported
         pattern_tree_needs_3_to_32_templates error ();
     end
 endgenerate
 
+// The root's rank is taken from the totals beside the last compare.
+/* verilator lint_off UNUSEDSIGNAL */
 wire [NODES*ENTRY_BITS-1:0] node;
+/* verilator lint_on UNUSEDSIGNAL */
+wire [NODES-1:0]            decision;          // right entry taken, per node
 
 // LEAVES
 generate
     for (template_number = 0; template_number < TEMPLATES; template_number = template_number + 1) begin : leaf
         localparam [4:0] NUMBER = template_number;
-        assign node[ENTRY_BITS*template_number +: ENTRY_BITS] = {ranks[11*template_number +: 11], NUMBER};
+        assign node[ENTRY_BITS*template_number +: ENTRY_BITS] = {ranks[RANK_BITS*template_number +: RANK_BITS], NUMBER};
     end
 endgenerate
 
 // COMPARE AND SELECT
-// The left entry holds the lower template numbers and wins a tie. Level 2 is
-// registered, so each register stage holds two or three levels. The compare
-// uses the borrow of a subtraction, because yosys maps a plain magnitude
-// compare with a LUT per bit on top of the carry chain.
+// The left entry holds the lower template numbers and wins a tie. The compare
+// takes the borrow of a subtraction, because yosys maps a plain magnitude
+// compare to the carry chain plus a LUT per bit.
 generate
     for (level = 1; level <= LEVELS; level = level + 1) begin : stage
         localparam integer INPUTS = LEVEL_TABLE[64*(level-1) +: 32];
@@ -85,15 +90,17 @@ generate
             if (2 * index + 1 < INPUTS) begin : compare
                 // Only the borrow is used
                 /* verilator lint_off UNUSEDSIGNAL */
-                wire [11:0] difference = {1'b0, left[ENTRY_BITS-1:5]} - {1'b0, right[ENTRY_BITS-1:5]};
+                wire [RANK_BITS:0] difference = {1'b0, left[ENTRY_BITS-1:5]} - {1'b0, right[ENTRY_BITS-1:5]};
                 /* verilator lint_on UNUSEDSIGNAL */
 
                 assign right = node[ENTRY_BITS*(INPUT_BASE+2*index+1) +: ENTRY_BITS];
-                assign take_right = difference[11];
+                assign take_right = difference[RANK_BITS];
             end else begin : pass
                 assign right = left;
                 assign take_right = 1'b0;
             end
+
+            assign decision[OUTPUT_BASE+index] = take_right;
 
             if (level == 2) begin : held
                 reg [ENTRY_BITS-1:0] entry;
@@ -107,7 +114,17 @@ generate
     end
 endgenerate
 
-assign best_rank = node[ENTRY_BITS*(NODES-1)+5 +: 11];
+// KEY LAYER
+// The key layer term is the same for every template, so it is added to both
+// entries of the last level beside the compare and left out of every compare.
+// The weight sum stays below 128, so the hit adds to the layer count alone.
+localparam integer LAST = LEVEL_TABLE[64*(LEVELS-1)+32 +: 32];
+
+wire [10:0] key_value   = {3'b000, key_term[4], 3'b000, key_term[3:0]};
+wire [10:0] left_total  = {1'b0, node[ENTRY_BITS*LAST+5 +: RANK_BITS]} + key_value;
+wire [10:0] right_total = {1'b0, node[ENTRY_BITS*(LAST+1)+5 +: RANK_BITS]} + key_value;
+
+assign best_rank = decision[NODES-1] ? right_total : left_total;
 assign best_template = node[ENTRY_BITS*(NODES-1) +: 5];
 
 endmodule

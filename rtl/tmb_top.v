@@ -315,6 +315,7 @@ module tmb_top (
 
     // TRIGGER PATH
     wire          image_valid;
+    wire [19:0]   image_load;
     wire [1023:0] image;
 
     triad_image image_builder (
@@ -326,6 +327,7 @@ module tmb_top (
         .gem_layers  (gem_layers),
         .stretch     (stretch),
         .image_valid (image_valid),
+        .image_load  (image_load),
         .image       (image)
     );
 
@@ -387,6 +389,7 @@ module tmb_top (
     pattern_array patterns (
         .clk          (clk120),
         .image_valid  (image_valid),
+        .image_load   (image_load),
         .image        (image),
         .weights      (crossing_weights),
         .key_valid    (key_valid),

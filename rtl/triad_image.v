@@ -18,6 +18,7 @@ module triad_image (
     input  wire [2:0]    stretch,       // crossings, 1 to 7
 
     output reg           image_valid,
+    output reg  [19:0]   image_load,    // copies of image_valid
     output wire [1023:0] image
 );
 
@@ -110,6 +111,8 @@ module triad_image (
     endgenerate
 
     // IMAGE REGISTER
+    // The copies of image_valid drive the pattern array's load multiplexers,
+    // about 80 each, and keep stops synthesis from merging them.
     reg [255:0] gem_image;
 
     always @(posedge clk or posedge rst) begin
@@ -121,6 +124,14 @@ module triad_image (
             if (lanes_valid)
                 cathode_image <= cathode_next;
         end
+    end
+
+    (* keep *)
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            image_load <= 20'd0;
+        else
+            image_load <= {20{lanes_valid}};
     end
 
     always @(posedge clk) begin

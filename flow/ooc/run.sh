@@ -24,7 +24,7 @@ include=${INCLUDE:--I rtl -I rtl/generated}
 # CARRY OUTPUTS
 # Every carry chain from yosys ends on a COUT net with no load, for which
 # nextpnr packs a feed-out cell. Those nets are dropped before placement.
-python3 flow/ooc/drop_unused_cout.py "$out/$top.json" "$out/${top}_pnr.json" \
+python3 flow/drop_unused_cout.py "$out/$top.json" "$out/${top}_pnr.json" \
   || { echo "FAIL carry output clean-up"; exit 1; }
 
 # PLACE AND ROUTE, SEEDS SIDE BY SIDE

@@ -149,6 +149,7 @@ private:
     void drive(const Crossing* crossing)
     {
         top_->image_valid = crossing != nullptr;
+        top_->image_load = crossing != nullptr ? 0xFFFFF : 0;
         uint32_t* image = top_->image.data();
         if (crossing) {
             for (int w = 0; w < 32; ++w)

@@ -53,7 +53,7 @@ Info:         carry LUTs:  25928/83640    30%
 Info: 	        TRELLIS_COMB:   68082/  83640    81%
 ```
 
-**2. Leaner logic.** The tree compares by borrow, and `flow/ooc/drop_unused_cout.py` disconnects the unused carry outputs (3,662 here, 7,324 TRELLIS_COMB less). The GEM rows of the shift register also keep the OR of each position with the next one, which comes free in the load multiplexer. Each group of eight positions got its own copy of the layer weight. Both seeds routed, at 92.1 and 95.8 MHz. The critical path ran from a weight copy through the mask, a pair sum and a quad sum, with two long routes:
+**2. Leaner logic.** The tree compares by borrow, and `flow/drop_unused_cout.py` (then in `flow/ooc/`) disconnects the unused carry outputs (3,662 here, 7,324 TRELLIS_COMB less). The GEM rows of the shift register also keep the OR of each position with the next one, which comes free in the load multiplexer. Each group of eight positions got its own copy of the layer weight. Both seeds routed, at 92.1 and 95.8 MHz. The critical path ran from a weight copy through the mask, a pair sum and a quad sum, with two long routes:
 
 ```
 clk-to-q   0.40   0.40  window[6].local_weight[3].value
