@@ -518,7 +518,7 @@ endgenerate
 reg [COLUMNS*NUM_TEMPLATES*PART_BITS-1:0] part_next;
 reg [COLUMNS*NUM_TEMPLATES*PART_BITS-1:0] part;
 /* verilator lint_off UNUSEDSIGNAL */
-reg [LAYERS-1:0]                          layer_hit;         // key layer bit unused
+reg [LAYERS-1:0]                          layer_hit;         // key layer bit unused and undriven
 /* verilator lint_on UNUSEDSIGNAL */
 reg [PAIRS*SUM_BITS-1:0]                  pair_value;
 integer t;
@@ -530,13 +530,11 @@ integer index;
 always @* begin
     for (t = 0; t < NUM_TEMPLATES; t = t + 1)
         for (c = 0; c < COLUMNS; c = c + 1) begin
-            layer_hit = {LAYERS{1'b0}};
-            for (l = 0; l < LAYERS; l = l + 1)
-                if (l != KEY_LAYER) begin
-                    centre = CENTRE_TABLE[32*(8*t+l) +: 32];
-                    index = START_TABLE[32*(12*t+l) +: 32] + c;
-                    layer_hit[l] = centre > 0 ? hit_left[index] : hit_right[index];
-                end
+            for (l = 0; l < LAYERS; l = l + 1) begin
+                centre = CENTRE_TABLE[32*(8*t+l) +: 32];
+                index = START_TABLE[32*(12*t+l) +: 32] + c;
+                layer_hit[l] = centre > 0 ? hit_left[index] : hit_right[index];
+            end
             for (l = 0; l < PAIRS; l = l + 1) begin
                 centre = CENTRE_TABLE[32*(8*t+PAIR_LAYERS[64*l +: 32]) +: 32];
                 index = START_TABLE[32*(12*t+8+l) +: 32] + c;
