@@ -39,10 +39,10 @@ synth: $(BUILD)/synth/tmb_top.json
 $(BUILD)/synth/tmb_top.json: $(BUILD)/synth/inputs.sha256
 	$(YOSYS) -q -l $(BUILD)/synth/yosys.log -c flow/synth.tcl
 
-# Every carry chain from yosys ends on a carry output without a load, for
-# which nextpnr packs a feed-out cell of two logic cells. They are dropped.
-$(BUILD)/synth/tmb_top_pnr.json: $(BUILD)/synth/tmb_top.json flow/drop_unused_cout.py
-	python3 flow/drop_unused_cout.py $< $@
+# Carry chains lose their unused carry outputs and, where a half is spare,
+# start without nextpnr's feed-in cell.
+$(BUILD)/synth/tmb_top_pnr.json: $(BUILD)/synth/tmb_top.json flow/carry_chains.py
+	python3 flow/carry_chains.py $< $@
 
 pack: $(BUILD)/synth/tmb_top_pnr.json
 	mkdir -p $(BUILD)/pack

@@ -355,16 +355,16 @@ generate
                 for (position = 0; position < HIGH - LOW + COLUMNS; position = position + 1) begin : at
                     localparam integer FIRST = FIRST_BASE + LOW + position - FIRST_LOW;
                     localparam integer SECOND = LOW + position + OFFSET - SECOND_LOW;
-                    wire [4:0] second_term;
+                    localparam integer SUM = SUM_BITS * (BASE + position);
 
+                    // A cathode pair sum fits in five bits, so its carry
+                    // chain keeps a spare half.
                     if (SECOND_LAYER == GEM_LAYER) begin : gem
-                        assign second_term = gem_sum[5*SECOND +: 5];
+                        assign pair_sum[SUM +: SUM_BITS] = {2'b00, masked[4*FIRST +: 4]} + {1'b0, gem_sum[5*SECOND +: 5]};
                     end else begin : cathode
-                        assign second_term = {1'b0, masked[4*(SECOND_BASE+SECOND) +: 4]};
+                        assign pair_sum[SUM +: SUM_BITS] = {1'b0, {1'b0, masked[4*FIRST +: 4]}
+                                                                  + {1'b0, masked[4*(SECOND_BASE+SECOND) +: 4]}};
                     end
-
-                    assign pair_sum[SUM_BITS*(BASE+position) +: SUM_BITS] = {2'b00, masked[4*FIRST +: 4]}
-                                                                            + {1'b0, second_term};
                 end
             end
         end

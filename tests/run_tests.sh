@@ -132,6 +132,17 @@ unit_test candidate_select tests/unit/candidate_select/tb_candidate_select.cpp \
     "ghost edges threshold dead_zone late_layers previous_crossing third_key ordering random scored" \
     "$RTL/candidate_select.v"
 
+# FLOW
+if selected flow.carry_chains; then
+    mkdir -p "$BUILD/flow"
+    if missing=$(require yosys yosys-config python3); then
+        run_case flow.carry_chains 300 "$BUILD/flow/carry_chains.log" \
+            "$ROOT/tests/flow/carry_chains.sh" "$BUILD/flow/carry_chains"
+    else
+        result FAIL flow.carry_chains "$missing"
+    fi
+fi
+
 # TOP LEVEL
 # Cases run three at a time from the repository root, where the design reads
 # its table images, and are reported in list order.

@@ -21,11 +21,9 @@ include=${INCLUDE:--I rtl -I rtl/generated}
     tee -q -o $out/synth_stat.txt stat" \
   || { echo "FAIL synthesis of $top, see $out/yosys.log"; exit 1; }
 
-# CARRY OUTPUTS
-# Every carry chain from yosys ends on a COUT net with no load, for which
-# nextpnr packs a feed-out cell. Those nets are dropped before placement.
-python3 flow/drop_unused_cout.py "$out/$top.json" "$out/${top}_pnr.json" \
-  || { echo "FAIL carry output clean-up"; exit 1; }
+# CARRY CHAINS
+python3 flow/carry_chains.py "$out/$top.json" "$out/${top}_pnr.json" \
+  || { echo "FAIL carry chain clean-up"; exit 1; }
 
 # PLACE AND ROUTE, SEEDS SIDE BY SIDE
 # The static placer is tried first. A seed on which it fails without
