@@ -148,10 +148,10 @@ sclk phase
 
 After a CLKDIVF reset the divider can come up in either of two phases, 4.17 ns
 apart against clk120. The slot write cycle of every lane of the side depends
-on it, so ``clock_reset`` measures the phase of sclk against clk120 after each
-restart. The phase recorded for each side is the one in which a sclk rising
-edge lies within 2.08 ns of a clk120 rising edge. If the measured phase is the
-other one, the edge clock is stopped (ECLKSYNCB STOP), CLKDIVF is reset and
+on it, so the phase of sclk against clk120 is measured after each restart.
+The phase recorded for each side is the one in which a sclk rising edge lies
+within 2.08 ns of a clk120 rising edge. If the measured phase is the other
+one, the edge clock is stopped (ECLKSYNCB STOP), CLKDIVF is reset and
 restarted, and the phase is measured again. The side stays in reset until the
 phase matches, and each restart is counted (register 0x105).
 
@@ -161,6 +161,15 @@ write. Near the edge of that window the two phases are equally near and the
 measurement cannot tell them apart, so the phase of the upper-right PLL is
 set to put the right side's recorded phase well inside it. Whether the routed
 clock delays leave 1 ns of room on both sides is not measured yet.
+
+The restart sequence runs on clk120 in the lane unit. It starts at the end of
+rst120, on a host side reset and on a loss of the phase. From then until the
+phase matches it holds the side's input to its reset synchronizer in
+``clock_reset``, so ``sclk_left_rst`` or ``sclk_right_rst`` is asserted at
+once and released on the second sclk edge after the phase is found, and every
+sclk unit of the side sees the same reset. The flop that toggles on sclk for
+the phase detector has no reset, because a toggle held in the side's reset
+would never show the phase and the restart would not end.
 
 Event buffer pointers
 ---------------------

@@ -110,6 +110,12 @@ two sclk cycles. The core only starts a training and reads its result.
 * A retrain first tries the recorded tap and offset for 16 words. Only if that
   fails does it run the full training. Because the sweep stops at tap 96 of
   127, the recorded eye keeps drift room at both ends of the delay range.
+* A side reset restarts the count of word positions in each lane, so the
+  retrain accepts the recorded bit position in any of the three word
+  positions. When it passes in exactly one position other than the recorded
+  one, that position is confirmed for 16 more words at the same tap and then
+  recorded. It is the same word on the line, so the slot write stays in the
+  same clk120 phase and the latency does not change.
 * The lane is back in the image in the first crossing after its confirmation.
 
 ===================  ===  =====  ==================================================
@@ -198,6 +204,7 @@ Port                           Dir  Width    Meaning
 ``gem_layers``                 in   256      bit 128g+h for GEM layer g, valid with ``lanes_valid``
 ``stretch``                    in   3        from the crossing copy of register 0x011
 ``image_valid``                out  1        one cycle per crossing (cycle T)
+``image_load``                 out  20       copies of ``image_valid`` for the array's load multiplexers
 ``image``                      out  1024     layer L half-strip h at bit 128L+h
 =============================  ===  =======  =================================================================
 
@@ -208,40 +215,56 @@ The array has 43 key columns. The three slices hold keys 0 to 42, 43 to 85
 and 86 to 127, with no overlap, and column j scores key 43s+j in the cycle of
 slice s. Column 42 of slice 2 would be key 128 and reads rank 0.
 
-* **Image register.** At ``image_valid`` the image, padded with 16 zero
-  half-strips at each edge, is loaded into a register of 8 x 160 positions.
-  It shifts by 43 positions in each of the next two cycles, so every column
-  always reads the same relative positions (key - 16 to key + 16, 75
-  positions per layer across the array).
-* **Shared window ORs.** For each layer and each of the 75 positions, the OR
-  of the 3-wide (cathode) or 5-wide (GEM) window centred there is built once.
-  Layer 2 has a 1-wide window and needs none. A template at column j reads
-  the OR at position j + c[t][L].
-* **Partial sums.** The weight of a layer is gated by its hit bit. The sums
-  of layer pairs are built once for each pair of window positions that some
-  template uses, and shared by every column and template that uses the same
-  pair. The pairs follow from the generated template table.
+* **Image register.** At ``image_valid`` the image, padded with
+  ``TEMPLATE_REACH`` (14) zero half-strips at each edge, is loaded into a
+  register of 8 x 156 positions. It shifts by 43 positions in each of the
+  next two cycles, so every column always reads the same relative positions.
+  Each half row loads on its own copy of ``image_valid`` (``image_load``,
+  20 copies made in ``triad_image``), so no load strobe drives more than
+  about 80 multiplexers.
+* **Shared window ORs.** For each layer and position, the OR of the 3-wide
+  (cathode) or 5-wide (GEM) window centred there is built once. The GEM rows
+  also hold the OR of each position with the next one, taken at load, so the
+  5-wide window is a 3-input OR. A template at column j reads the OR at
+  position j + c[t][L].
+* **Key layer.** Layer 2 sits at the key in every template, so it is left
+  out of the template sums. Its hit and weight are carried three cycles and
+  added to the two entries of the last tree level, beside the compare.
+* **Pair sums.** The weight of a layer is gated by its window OR. The two
+  GEM layers share their centres in every template and are summed first.
+  The remaining six terms form three pairs (layer 0 with the GEM sum, layers
+  1 and 3, layers 4 and 5), and the sum of a pair is built once for every
+  position and every offset between its two layers that some template uses.
+  This pairing gives the fewest sums (1,175 with 16 templates).
 * **Scorers.** Each of the 688 scorers (43 columns x 16 templates) adds the
-  hit bits into the layer count and the partial sums into the weight sum,
-  giving the 11-bit rank ``{count, weight_sum}``.
+  seven hit bits into a layer count and its three pair sums into a weight
+  sum, giving the 10-bit partial rank ``{count, weight_sum}`` without the key
+  layer.
 * **Best-of-16 tree.** Each column keeps its best template with 15
-  compare-select nodes on ``{rank, template}``. On equal ranks a node keeps
-  the input with the lower template number.
+  compare-select nodes on ``{partial rank, template}``. On equal ranks a node
+  keeps the input with the lower template number. The key layer term is the
+  same for every template at a key, so leaving it out of the compares does
+  not change the choice. Both entries of the last level get the term added
+  while they are compared, and the weight sum stays below 128, so the hit
+  adds to the layer count alone.
 * **Seventeenth template.** It enters the tree through one more node, which
   gives five compare levels. The geometry comes from the generated table, so
   the seventeenth template is a table change, one more scorer per column and
-  one more lookup range.
+  one more lookup range. The array refuses a table whose key layer is off
+  the key or whose GEM layers differ in centre.
 
 Weights are sampled with ``image_valid`` and used for all three slices of the
-crossing. The array keeps ``key_valid`` at T+5+s for slice s. How the five
-compare levels are spread over the register stages is decided by the
-out-of-context timing runs of the array, which are made at 160 MHz.
+crossing. The array keeps ``key_valid`` at T+5+s for slice s, with registers
+after the image shift, after the pair sums (in two copies, one for the keys
+on each side of a position), after the partial ranks, after level 2 of the
+tree and at the output.
 
 ================  ===  =======  ==============================================
 Port              Dir  Width    Meaning
 ================  ===  =======  ==============================================
 ``clk``           in   1        clk120
 ``image_valid``   in   1        one cycle per crossing (cycle T)
+``image_load``    in   20       copies of ``image_valid``
 ``image``         in   1024     valid only in the ``image_valid`` cycle
 ``weights``       in   32       layer L weight in bits 4L+3 to 4L
 ``key_valid``     out  1        high at T+5, T+6 and T+7
@@ -356,8 +379,10 @@ Clocks and reset unit
 ---------------------
 
 ``clock_reset`` holds the three PLLs, the edge clock synchronizers and
-dividers, the sclk phase restart and one reset synchronizer per domain. The
-clocks and the reset rules are in "Clocks and resets".
+dividers and one reset synchronizer per domain. The sclk phase restart is run
+by the lane unit, which drives each side's STOP and divider reset and holds
+the side's reset synchronizer until sclk has its phase. The clocks and the
+reset rules are in "Clocks and resets".
 
 ===========  =============  ====================================================================================
 PLL          Input          Outputs

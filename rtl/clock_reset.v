@@ -14,6 +14,8 @@ module clock_reset (
     input  wire eclk_stop_right,
     input  wire sclk_divider_reset_left,
     input  wire sclk_divider_reset_right,
+    input  wire side_reset_left,    // clk120, host side reset and phase restart
+    input  wire side_reset_right,
 
     // CLOCKS
     output wire clk40,
@@ -202,10 +204,13 @@ module clock_reset (
 
     // RESET SOURCES
     // Loss of the crossing PLL resets every core domain. The GEM and
-    // Ethernet domains follow their own clocks only.
+    // Ethernet domains follow their own clocks only. A side is also held in
+    // reset by the lane unit from a host side reset or a loss of its sclk
+    // phase until sclk runs in its phase again.
     wire board_reset = ~board_reset_n;
     wire core_reset  = board_reset | ~pll_left_lock;
-    wire right_reset = core_reset | ~pll_right_lock;
+    wire left_reset  = core_reset | side_reset_left;
+    wire right_reset = core_reset | ~pll_right_lock | side_reset_right;
     wire gem_reset   = board_reset | ~pll_gem_lock;
 
     // RESET SYNCHRONIZERS
@@ -231,7 +236,7 @@ module clock_reset (
 
     reset_sync reset_sync_sclk_left (
         .clk         (sclk_left),
-        .async_reset (core_reset),
+        .async_reset (left_reset),
         .reset       (sclk_left_rst)
     );
 

@@ -14,6 +14,8 @@ module lane_frontend (
     output wire                 eclk_stop_right,
     output wire                 sclk_divider_reset_left,
     output wire                 sclk_divider_reset_right,
+    output wire                 side_reset_left,     // clk120, into sclk_left_rst
+    output wire                 side_reset_right,
 
     // CORE CLOCK AND CROSSING
     input  wire                 clk120,
@@ -54,48 +56,10 @@ module lane_frontend (
 );
 
     // SIDE RESETS
-    // A host side reset is held for 16 cycles and joins the side's own reset
-    // ahead of a synchronizer, so the sclk logic of the side is released on
-    // its own clock once the restarted divider runs.
+    // Each side's reset comes from clock_reset, which takes the side hold of
+    // the phase restart below into its synchronizer. A host side reset starts
+    // that restart, so the side stays in reset until sclk has its phase again.
     reg  [1:0] side_reset_write;         // clk120 pulse, bit 0 left
-    reg  [3:0] left_reset_count;
-    reg  [3:0] right_reset_count;
-    reg        left_reset_hold;
-    reg        right_reset_hold;
-    wire       left_rst;
-    wire       right_rst;
-
-    always @(posedge clk120 or posedge rst120) begin
-        if (rst120) begin
-            left_reset_count  <= 4'd0;
-            right_reset_count <= 4'd0;
-            left_reset_hold   <= 1'b0;
-            right_reset_hold  <= 1'b0;
-        end else begin
-            if (side_reset_write[0])
-                left_reset_count <= 4'd15;
-            else if (left_reset_count != 4'd0)
-                left_reset_count <= left_reset_count - 4'd1;
-            if (side_reset_write[1])
-                right_reset_count <= 4'd15;
-            else if (right_reset_count != 4'd0)
-                right_reset_count <= right_reset_count - 4'd1;
-            left_reset_hold  <= side_reset_write[0] || (left_reset_count > 4'd1);
-            right_reset_hold <= side_reset_write[1] || (right_reset_count > 4'd1);
-        end
-    end
-
-    reset_sync left_reset_sync (
-        .clk         (sclk_left),
-        .async_reset (sclk_left_rst | left_reset_hold),
-        .reset       (left_rst)
-    );
-
-    reset_sync right_reset_sync (
-        .clk         (sclk_right),
-        .async_reset (sclk_right_rst | right_reset_hold),
-        .reset       (right_rst)
-    );
 
     // SIDE CLOCK PHASE
     wire left_hold_120;
@@ -107,7 +71,6 @@ module lane_frontend (
         .clk120        (clk120),
         .rst120        (rst120),
         .sclk          (sclk_left),
-        .sclk_rst      (left_rst),
         .restart       (side_reset_write[0]),
         .eclk_stop     (eclk_stop_left),
         .divider_reset (sclk_divider_reset_left),
@@ -120,7 +83,6 @@ module lane_frontend (
         .clk120        (clk120),
         .rst120        (rst120),
         .sclk          (sclk_right),
-        .sclk_rst      (right_rst),
         .restart       (side_reset_write[1]),
         .eclk_stop     (eclk_stop_right),
         .divider_reset (sclk_divider_reset_right),
@@ -129,7 +91,9 @@ module lane_frontend (
         .restarts      (sclk_restarts[31:16])
     );
 
-    assign sides_ready = {right_ready, left_ready};
+    assign sides_ready      = {right_ready, left_ready};
+    assign side_reset_left  = left_hold_120;
+    assign side_reset_right = right_hold_120;
 
     // LANE RECEIVERS
     wire [31:0]  word_strobe;
@@ -173,7 +137,7 @@ module lane_frontend (
                 .lane_pin           (lane_p[l]),
                 .eclk               (right ? eclk_right : eclk_left),
                 .sclk               (right ? sclk_right : sclk_left),
-                .sclk_rst           (right ? right_rst : left_rst),
+                .sclk_rst           (right ? sclk_right_rst : sclk_left_rst),
                 .deserializer_reset (right ? sclk_divider_reset_right : sclk_divider_reset_left),
                 .side_hold          (right ? right_hold : left_hold),
                 .train_start        (train_start[l]),
@@ -205,7 +169,7 @@ module lane_frontend (
     // EYE SEARCH, ONE PER SIDE
     lane_search #(.LANES(16)) left_search (
         .sclk           (sclk_left),
-        .rst            (left_rst),
+        .rst            (sclk_left_rst),
         .request        (search_request[15:0]),
         .request_reason (search_reason[31:0]),
         .mask           (search_mask[191:0]),
@@ -221,7 +185,7 @@ module lane_frontend (
 
     lane_search #(.LANES(16)) right_search (
         .sclk           (sclk_right),
-        .rst            (right_rst),
+        .rst            (sclk_right_rst),
         .request        (search_request[31:16]),
         .request_reason (search_reason[63:32]),
         .mask           (search_mask[383:192]),
@@ -310,7 +274,7 @@ module lane_frontend (
         .clk120            (clk120),
         .rst120            (rst120),
         .sclk              (sclk_left),
-        .sclk_rst          (left_rst),
+        .sclk_rst          (sclk_left_rst),
         .side_ready        (left_ready),
         .side_hold_120     (left_hold_120),
         .command_request   (command_request_left),
@@ -342,7 +306,7 @@ module lane_frontend (
         .clk120            (clk120),
         .rst120            (rst120),
         .sclk              (sclk_right),
-        .sclk_rst          (right_rst),
+        .sclk_rst          (sclk_right_rst),
         .side_ready        (right_ready),
         .side_hold_120     (right_hold_120),
         .command_request   (command_request_right),
@@ -372,7 +336,7 @@ module lane_frontend (
 
     lane_slots #(.LANES(16)) left_slots (
         .sclk            (sclk_left),
-        .sclk_rst        (left_rst),
+        .sclk_rst        (sclk_left_rst),
         .write_strobe    (word_strobe[15:0]),
         .write_slot      (word_slot[31:0]),
         .write_word      (word[191:0]),
@@ -396,7 +360,7 @@ module lane_frontend (
 
     lane_slots #(.LANES(16)) right_slots (
         .sclk            (sclk_right),
-        .sclk_rst        (right_rst),
+        .sclk_rst        (sclk_right_rst),
         .write_strobe    (word_strobe[31:16]),
         .write_slot      (word_slot[63:32]),
         .write_word      (word[383:192]),

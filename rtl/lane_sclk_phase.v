@@ -8,11 +8,10 @@ module lane_sclk_phase #(
     input  wire        clk120,
     input  wire        rst120,
     input  wire        sclk,
-    input  wire        sclk_rst,
     input  wire        restart,         // side reset from the host
     output wire        eclk_stop,
     output reg         divider_reset,
-    output reg         side_hold,       // lanes of the side hold their training
+    output reg         side_hold,       // side reset until sclk has its phase
     output reg         side_ready,
     output reg  [15:0] restarts
 );
@@ -31,14 +30,15 @@ module lane_sclk_phase #(
     localparam [3:0] MISS_LIMIT     = 4'd15;
 
     // SCLK TOGGLE
+    // The toggle has no reset. side_hold keeps the side's sclk reset asserted
+    // until the phase matches, and a toggle held by that reset would never
+    // let the measurement pass. Configuration sets its start value.
     reg sclk_toggle;
 
-    always @(posedge sclk or posedge sclk_rst) begin
-        if (sclk_rst)
-            sclk_toggle <= 1'b0;
-        else
-            sclk_toggle <= ~sclk_toggle;
-    end
+    initial sclk_toggle = 1'b0;
+
+    always @(posedge sclk)
+        sclk_toggle <= ~sclk_toggle;
 
     // PHASE DETECTOR
     // The toggle is sampled on both edges of clk120. When sclk rises in the
@@ -173,9 +173,9 @@ module lane_sclk_phase #(
                 // After a clock upset the side's words are refused from the
                 // first sample out of phase, because a word sampled at a
                 // shifted group can still pass its checks. The divider is
-                // restarted only after 16 such samples in a row. The lanes
-                // are held first, and sclk is stopped after the hold has
-                // crossed into sclk.
+                // restarted only after 16 such samples in a row. The side's
+                // reset is asserted first, and sclk is stopped eight cycles
+                // later.
                 default: begin
                     side_ready <= in_phase;
                     if (in_phase)

@@ -197,6 +197,15 @@ module lane_search #(
     wire [7:0] b_run_difference = {1'b0, b_run_sum, 2'b00} - {1'b0, b_centre};
     wire [6:0] b_run_distance   = b_run_difference[7] ? 7'd0 - b_run_difference[6:0] : b_run_difference[6:0];
 
+    // RECORDED BIT IN EVERY WORD POSITION
+    // The word position counter of a lane restarts with its side's reset, so
+    // the recorded bit can come back in another of the three word positions.
+    wire [1:0] b_eye_bit         = b_eye_offset[1:0];
+    wire [2:0] b_positions       = {b_mask_wide[{2'd2, b_eye_bit}], b_mask_wide[{2'd1, b_eye_bit}],
+                                    b_mask_wide[{2'd0, b_eye_bit}]};
+    wire       b_position_single = (b_positions == 3'b001) || (b_positions == 3'b010) || (b_positions == 3'b100);
+    wire [1:0] b_position        = b_positions[2] ? 2'd2 : b_positions[1] ? 2'd1 : 2'd0;
+
     /* verilator lint_off UNUSEDSIGNAL */
     // Bit 0 is dropped by the halving.
     wire [7:0] b_centre_sum = {1'b0, b_left_edge} + {1'b0, b_right_edge};
@@ -210,6 +219,8 @@ module lane_search #(
     reg [3:0]       c_index;
     reg             c_best_pass;
     reg             c_eye_pass;
+    reg             c_moved_pass;     // the recorded bit passes in one word position
+    reg [3:0]       c_moved_offset;
     reg             c_run_continues;
     reg [6:0]       c_run_distance;
     reg [6:0]       c_centre_tap;
@@ -225,6 +236,8 @@ module lane_search #(
             c_index         <= 4'd0;
             c_best_pass     <= 1'b0;
             c_eye_pass      <= 1'b0;
+            c_moved_pass    <= 1'b0;
+            c_moved_offset  <= 4'd0;
             c_run_continues <= 1'b0;
             c_run_distance  <= 7'd0;
             c_centre_tap    <= 7'd0;
@@ -238,6 +251,8 @@ module lane_search #(
             c_index         <= b_index;
             c_best_pass     <= b_mask_wide[b_best_offset];
             c_eye_pass      <= b_mask_wide[b_eye_offset];
+            c_moved_pass    <= b_position_single;
+            c_moved_offset  <= {b_position, b_eye_bit};
             c_run_continues <= b_run_valid && b_single && b_index == b_run_offset;
             c_run_distance  <= b_run_distance;
             c_centre_tap    <= b_centre_sum[7:1];
@@ -330,6 +345,15 @@ module lane_search #(
                     if (c_eye_pass) begin
                         step = S_LOCKED;
                         kind = ORDER_LOCK;
+                    end else if (c_moved_pass) begin
+                        // The lane's expected crossing number still follows
+                        // the old word position, so the new one is confirmed
+                        // for 16 words at the same tap before the lane locks.
+                        step          = S_CONFIRM;
+                        offset        = c_moved_offset;
+                        centre_target = c_eye_tap;
+                        kind          = ORDER_MEASURE;
+                        target        = c_tap;
                     end else begin
                         // the recorded eye centre stays the target
                         step          = S_COARSE;

@@ -82,6 +82,8 @@ module tmb_top (
     wire eclk_stop_right;
     wire sclk_divider_reset_left;
     wire sclk_divider_reset_right;
+    wire side_reset_left;
+    wire side_reset_right;
 
     clock_reset clocks (
         .ttc_clk                  (ttc_clk_p),
@@ -93,6 +95,8 @@ module tmb_top (
         .eclk_stop_right          (eclk_stop_right),
         .sclk_divider_reset_left  (sclk_divider_reset_left),
         .sclk_divider_reset_right (sclk_divider_reset_right),
+        .side_reset_left          (side_reset_left),
+        .side_reset_right         (side_reset_right),
         .clk40                    (clk40),
         .clk120                   (clk120),
         .eclk_left                (eclk_left),
@@ -282,6 +286,8 @@ module tmb_top (
         .eclk_stop_right          (eclk_stop_right),
         .sclk_divider_reset_left  (sclk_divider_reset_left),
         .sclk_divider_reset_right (sclk_divider_reset_right),
+        .side_reset_left          (side_reset_left),
+        .side_reset_right         (side_reset_right),
         .clk120                   (clk120),
         .rst120                   (rst120),
         .phase                    (phase),

@@ -44,6 +44,8 @@ module tb_top;
     import "DPI-C" function real tb_latency_early();
     import "DPI-C" function real tb_latency_late();
     import "DPI-C" function int tb_retrain_count();
+    import "DPI-C" function longint tb_worst_retrain(input int cause);
+    import "DPI-C" function void tb_core_reset(input real time_ps);
     import "DPI-C" function int tb_lane_uncertain(input int lane);
     import "DPI-C" function longint tb_compared();
     import "DPI-C" function int tb_check(input int ok, input string message);
@@ -57,6 +59,9 @@ module tb_top;
 
     localparam int BAD_WORD  = 1;
     localparam int SILENT    = 2;
+
+    localparam int LINK_LOSS  = 0;
+    localparam int SIDE_RESET = 1;
 
     localparam int EARLIEST = 5;    // lane with no skew
     localparam int LATEST   = 26;   // lane at the skew limit
@@ -271,7 +276,16 @@ module tb_top;
     always @(posedge dut.rst120) begin
         bc0_since_reset = 1'b0;
         tb_remap();
+        tb_core_reset($realtime);
     end
+
+    // The other side keeps running through a side reset.
+    bit watch_right_side = 1'b0;
+    int right_side_resets = 0;
+
+    always @(posedge dut.sclk_right_rst)
+        if (watch_right_side)
+            right_side_resets++;
 
     always @(posedge ttc_bc0)
         if (!dut.rst120)
@@ -500,8 +514,14 @@ module tb_top;
                           right));
     endtask
 
+    // A write to 0x012 is taken at phase 2, so the lanes_valid that follows
+    // the write can still come from the old read phase and offset. The old
+    // mapping is dropped at once and a new one is found from two crossings
+    // later.
     task automatic map_lanes_valid(input bit required);
         int waited;
+        tb_remap();
+        wait_crossings(2);
         tb_remap();
         tb_set_mode(MARKERS);
         waited = 0;
@@ -845,21 +865,27 @@ module tb_top;
     endtask
 
     // Resets of one domain in mid-traffic, each followed by a bus access in
-    // the first clk120 cycle after it ends.
-    task automatic first_cycle_access(input string label, input bit immediate);
+    // the first clk120 cycle after it ends. A transfer that meets the end of a
+    // reset is refused or served in full, so a write answered with bus_error
+    // must not have changed the register.
+    task automatic first_cycle_access(input string label, input bit immediate, input bit refusable);
         int  data;
+        bit  read_error;
         bit  error;
         if (!immediate)
             @(posedge dut.clk120);
         #100;
         bus_request(1'b0, 32'h000, 0);
-        bus_answer(data, error, 400);
-        void'(tb_check(error || data == 32'h544D4201,
-                       $sformatf("%s: ID read in the first cycle gave %08x without bus_error", label, data)));
+        bus_answer(data, read_error, 400);
+        void'(tb_check(refusable ? read_error || data == 32'h544D4201 : !read_error && data == 32'h544D4201,
+                       $sformatf("%s: ID read gave %08x, bus_error %0d", label, data, read_error)));
         @(posedge dut.clk120);
         #100;
         bus_request(1'b1, 32'h010, 32'h2468ACE1);
         bus_answer(data, error, 400);
+        void'(tb_check(refusable || !error, $sformatf("%s: weights write answered with bus_error", label)));
+        tb_note($sformatf("%s: ID read, bus_error %0d, weights write after it, bus_error %0d", label,
+                          read_error, error));
         read_register(32'h010, data);
         void'(tb_check(error ? data != 32'h2468ACE1 : data == 32'h2468ACE1,
                        $sformatf("%s: weights read back %08x after a write answered with bus_error %0d", label,
@@ -869,54 +895,139 @@ module tb_top;
         write_register(32'h010, 32'h11111111);
     endtask
 
+    // The side's own register is read in the first cycle after its reset
+    // ends. It may still be refused, and if served it shows the record kept
+    // through the reset.
+    task automatic side_first_cycle_access(input int lane, input int status_before);
+        int  data;
+        bit  error;
+        #100;
+        bus_request(1'b0, 32'h160 + lane, 0);
+        bus_answer(data, error, 400);
+        void'(tb_check(error || (data & 32'hF7F) == (status_before & 32'hF7F),
+                       $sformatf("side reset: lane %0d training status in the first cycle %08x, before the reset %08x",
+                                 lane, data, status_before)));
+        tb_note($sformatf("side reset: lane %0d training status read in the first cycle, bus_error %0d", lane, error));
+    endtask
+
+    task automatic wait_for_retrains(input int count, input int limit);
+        int waited;
+        waited = 0;
+        while (tb_retrain_count() < count && waited < limit) begin
+            wait_crossings(10);
+            waited += 10;
+        end
+    endtask
+
     task automatic case_reset();
-        int data;
-        bit error;
-        bit side_reset_seen;
+        int     data;
+        int     phases_left;
+        int     phases_right;
+        int     status_before;
+        int     retrains;
+        bit     error;
+        bit     side_reset_seen;
+        longint at;
         bring_up("power-on");
         start_model();
+        latency_tracks(last);
+        wait_until(last);
+        latency_early = tb_latency_early();
+        latency_late = tb_latency_late();
+        lane_read(32'h103, phases_left);
+        lane_read(32'h104, phases_right);
+        lane_read(32'h160 + EARLIEST, status_before);
         tb_set_mode(TRAFFIC);
         wait_crossings(60);
 
-        // one side of the lanes, from the register
+        // LEFT SIDE RESET FROM THE REGISTER
+        // The crossing mapping is kept, so every word used after the reset
+        // is checked against the crossing it was sent in.
         tb_mark_lost_next(32'h0000FFFF);
+        watch_right_side = 1'b1;
         lane_write(32'h106, 1, error);
+        at = now_crossing();
         void'(tb_check(!error, "side reset write answered with bus_error"));
         side_reset_seen = 1'b0;
         fork
             begin
                 wait (dut.sclk_left_rst);
                 side_reset_seen = 1'b1;
-                wait (!dut.sclk_left_rst);
             end
-            wait_crossings(100);
+            wait_crossings(1);
         join_any
         disable fork;
-        void'(tb_check(side_reset_seen, "sclk_left_rst not asserted within 100 crossings of the side reset"));
-        first_cycle_access("left side reset", 1'b0);
-        wait_crossings(1000);
+        void'(tb_check(side_reset_seen, "sclk_left_rst not asserted within a crossing of the side reset"));
+        `WAIT_OR_ABORT(!dut.sclk_left_rst, 500, "sclk_left_rst not released within 500 crossings of the side reset")
+        tb_note($sformatf("left side reset: sclk_left_rst released %0d crossings after the write", now_crossing() - at));
+        side_first_cycle_access(EARLIEST, status_before);
+        first_cycle_access("left side reset", 1'b0, 1'b0);
+        wait_for_retrains(16, 1000 - int'(now_crossing() - at));
+        watch_right_side = 1'b0;
         void'(tb_check(tb_retrain_count() == 16, $sformatf("%0d of 16 left lanes returned within 1,000 crossings of the side reset",
                                                           tb_retrain_count())));
-        stop_model();
-        wait_for_lanes(3000, "after the side reset", 1'b0);
-        map_lanes_valid(1'b1);
+        void'(tb_check(right_side_resets == 0, "sclk_right_rst asserted during the left side reset"));
 
-        // the core, by a loss of the machine clock, with a request held across it
+        // Each lane's slot write stays in its clk120 phase, so the latency is
+        // the same as before the reset.
+        tb_set_mode(QUIET);
+        wait_crossings(12);
+        latency_tracks(last);
+        wait_until(last);
+        void'(tb_check(same_latency(tb_latency_early(), latency_early) && same_latency(tb_latency_late(), latency_late),
+                       $sformatf("latency after the side reset %.3f/%.3f ns, before %.3f/%.3f ns",
+                                 tb_latency_early() / 1000.0, tb_latency_late() / 1000.0, latency_early / 1000.0,
+                                 latency_late / 1000.0)));
+        lane_read(32'h103, data);
+        void'(tb_check(data == phases_left, $sformatf("left lane write phases %08x after the side reset, before %08x",
+                                                     data, phases_left)));
+        lane_read(32'h104, data);
+        void'(tb_check(data == phases_right, $sformatf("right lane write phases %08x after the left side reset, before %08x",
+                                                      data, phases_right)));
+        lane_read(32'h160 + EARLIEST, data);
+        void'(tb_check((data & 32'h7F) == (status_before & 32'h7F),
+                       $sformatf("lane %0d recorded tap %0d after the side reset, before %0d", EARLIEST, data & 32'h7F,
+                                 status_before & 32'h7F)));
+        tb_note($sformatf("lane %0d word offset %0d before the side reset, %0d after it", EARLIEST,
+                          (status_before >> 8) & 15, (data >> 8) & 15));
+
+        // LINK LOSS OF ONE FRONT-END BOARD
+        // The links are silent for longer than the judgement at the recorded
+        // tap, so each lane trains in full.
+        tb_set_mode(TRAFFIC);
+        retrains = tb_retrain_count();
+        at = now_crossing() + 5;
+        for (int l = 24; l < 32; l++)
+            tb_add_fault(l, at, at + 25, SILENT);
+        wait_crossings(10);
+        wait_for_retrains(retrains + 8, 1000);
+        void'(tb_check(tb_retrain_count() == retrains + 8,
+                       $sformatf("%0d of 8 lanes returned within 1,000 crossings of the link loss",
+                                 tb_retrain_count() - retrains)));
+        wait_crossings(20);
+        void'(tb_check(tb_worst_retrain(SIDE_RESET) >= 0 && tb_worst_retrain(LINK_LOSS) >= 0,
+                       "no retrain measured after the side reset or after the link loss"));
+        stop_model();
+        wait_for_lanes(3000, "after the side reset and the link loss", 1'b0);
+
+        // THE CORE, BY A LOSS OF THE MACHINE CLOCK
+        // A request inside rst120 is refused. A new one is presented in the
+        // first cycle after the reset ends.
         start_model();
         tb_set_mode(TRAFFIC);
         wait_crossings(40);
         machine_clock_on = 1'b0;
         `WAIT_OR_ABORT(dut.rst120, 100, "rst120 not asserted after the machine clock stopped")
+        @(posedge dut.clk120);
         #100;
         bus_request(1'b0, 32'h000, 0);
+        bus_answer(data, error, 40);
+        void'(tb_check(error, $sformatf("read during rst120 answered %08x without bus_error", data)));
         wait_crossings(20);
         machine_clock_on = 1'b1;
         `WAIT_OR_ABORT(!dut.rst120, 500, "rst120 not released after the machine clock returned")
-        bus_answer(data, error, 40);
-        void'(tb_check(error || data == 32'h544D4201,
-                       $sformatf("request held across rst120 answered %08x without bus_error", data)));
+        first_cycle_access("core reset", 1'b1, 1'b1);
         tb_model_on(0);
-        first_cycle_access("core reset", 1'b0);
         wait_for_lanes(3000, "after the core reset", 1'b0);
         send_bc0();
         map_lanes_valid(1'b1);
@@ -925,7 +1036,7 @@ module tb_top;
         wait_crossings(100);
         stop_model();
 
-        // the whole board in mid-traffic
+        // THE WHOLE BOARD IN MID-TRAFFIC
         start_model();
         tb_set_mode(TRAFFIC);
         wait_crossings(40);
@@ -935,7 +1046,7 @@ module tb_top;
         board_reset_n = 1'b1;
         `WAIT_OR_ABORT(dut.rst120, 100, "rst120 not asserted by board_reset_n")
         `WAIT_OR_ABORT(!dut.rst120, 500, "rst120 not released after board_reset_n")
-        first_cycle_access("power-on reset", 1'b1);
+        first_cycle_access("power-on reset", 1'b1, 1'b1);
         wait_for_lanes(3000, "after the board reset", 1'b1);
         send_bc0();
         calibrate();

@@ -26,6 +26,8 @@ constexpr int retrain_limit = 1000;
 
 enum Mode { quiet = 0, traffic = 1, markers = 2 };
 enum Fault { none = 0, bad_word = 1, silent = 2 };
+enum Cause { link_loss = 0, side_reset = 1, causes = 2 };
+const char* const cause_names[causes] = {"a link loss", "a side reset"};
 
 // WORD ENCODING
 // Written from the lane word table, and compared with the model's encoder.
@@ -75,6 +77,7 @@ struct LaneState {
     int64_t first_bad = -1;     // crossing of the first bad word of the current loss
     double first_bad_ps = 0;
     int bad_run = 0;
+    int cause = link_loss;
 };
 
 // BENCH
@@ -168,6 +171,8 @@ public:
     void lanes_valid(double time_ps, const uint32_t* words, uint32_t used)
     {
         int64_t n;
+        if (core_reset_ps_ >= 0 && first_used_ps_ < 0 && used != 0)
+            first_used_ps_ = time_ps;
         if (!mapped_) {
             n = match(words, used);
             if (n < 0)
@@ -197,6 +202,7 @@ public:
                 lane_state_[l].dropped = false;
                 lane_state_[l].first_bad = n;
                 lane_state_[l].first_bad_ps = time_ps;
+                lane_state_[l].cause = side_reset;
             }
         lost_next_ = 0;
         for (int l = 0; l < lanes; ++l) {
@@ -225,9 +231,10 @@ public:
                     state.dropped = true;
                 if (state.uncertain && observed && state.dropped) {
                     int64_t crossings = n - state.first_bad;
-                    retrain_.push_back({l, crossings, (time_ps - state.first_bad_ps) / crossing_ps});
-                    checker.note("lane %d back in the image in crossing %lld, %lld crossings after its first bad word",
-                                 l, static_cast<long long>(n), static_cast<long long>(crossings));
+                    retrain_.push_back({l, crossings, (time_ps - state.first_bad_ps) / crossing_ps, state.cause});
+                    checker.note("lane %d back in the image in crossing %lld, %lld crossings after %s",
+                                 l, static_cast<long long>(n), static_cast<long long>(crossings),
+                                 cause_names[state.cause]);
                     checker.check(crossings <= retrain_limit, "lane %d took %lld crossings to return, limit %d", l,
                                   static_cast<long long>(crossings), retrain_limit);
                     state = LaneState();
@@ -276,6 +283,11 @@ public:
     void primitive(double first_half_ps, uint32_t first, uint32_t second)
     {
         ++output_crossings_;
+        if (core_reset_ps_ >= 0 &&
+            (first_used_ps_ < 0 || first_half_ps < first_used_ps_ + std::max(output_delay_ps_, 0.0) - 1000.0))
+            checker.check(first == 0 && second == 0,
+                          "primitives %08x %08x at %.0f ps, after the core reset and before any lane word was used",
+                          first, second, first_half_ps);
         for (uint32_t word : {first, second}) {
             if (word >> 31)
                 checker.check(tmb::check_primitive(word), "primitive %08x at %.0f ps has a wrong check", word,
@@ -415,6 +427,29 @@ public:
 
     void note_output_time(double ps) { last_output_ps_ = ps; }
 
+    // rst120 clears the valid pipeline, so a crossing whose primitive was
+    // not yet at the pins when the reset rose never reaches them. A primitive
+    // is taken at the end of its second half, so a crossing is allowed after
+    // the start of its first half. Until a lane word is used again every
+    // primitive must be empty.
+    void core_reset(double time_ps)
+    {
+        int cleared = 0;
+        for (auto it = expected_.begin(); it != expected_.end();) {
+            bool in_flight = it->second.lanes_valid_ps + output_delay_ps_ + crossing_ps > time_ps;
+            if (!it->second.compared && in_flight) {
+                it = expected_.erase(it);
+                ++cleared;
+            } else {
+                ++it;
+            }
+        }
+        if (cleared)
+            checker.note("%d crossings in flight at the core reset are cleared", cleared);
+        core_reset_ps_ = time_ps;
+        first_used_ps_ = -1;
+    }
+
     // LATENCY BOOKKEEPING
     // Counted from the first bit of the lane word that carries the start bits
     // completed in the firing crossing, which is earlier than the start bit.
@@ -455,14 +490,26 @@ public:
                          *std::max_element(latency_late_.begin(), latency_late_.end()) / 1000.0);
         }
         for (auto& r : retrain_)
-            checker.note("retrain of lane %d: %lld crossings (%.1f by time)", r.lane, static_cast<long long>(r.crossings),
-                         r.by_time);
+            checker.note("retrain of lane %d after %s: %lld crossings (%.1f by time)", r.lane, cause_names[r.cause],
+                         static_cast<long long>(r.crossings), r.by_time);
+        for (int cause = 0; cause < causes; ++cause) {
+            const Retrain* worst = worst_retrain(cause);
+            if (worst)
+                checker.note("worst retrain after %s: %lld crossings, lane %d, limit %d", cause_names[cause],
+                             static_cast<long long>(worst->crossings), worst->lane, retrain_limit);
+        }
         checker.note("model third-key cases %llu", static_cast<unsigned long long>(model_.selector().counters().third_key_cases));
     }
 
     uint64_t compared() const { return compared_; }
     int retrain_count() const { return static_cast<int>(retrain_.size()); }
     bool lane_uncertain(int lane) const { return lane_state_[lane].uncertain; }
+
+    int64_t worst_retrain_crossings(int cause) const
+    {
+        const Retrain* worst = worst_retrain(cause);
+        return worst ? worst->crossings : -1;
+    }
 
 private:
     struct Triad {
@@ -485,7 +532,18 @@ private:
         int lane;
         int64_t crossings;
         double by_time;
+        int cause;
     };
+
+    const Retrain* worst_retrain(int cause) const
+    {
+        const Retrain* worst = nullptr;
+        for (const Retrain& r : retrain_)
+            if (r.cause == cause && (!worst || r.crossings > worst->crossings))
+                worst = &r;
+        return worst;
+    }
+
     struct Calibration {
         bool active = false;
         bool found = false;
@@ -633,6 +691,8 @@ private:
     std::map<int64_t, Expected> expected_;
     double output_delay_ps_ = -1;
     double last_output_ps_ = 0;
+    double core_reset_ps_ = -1;
+    double first_used_ps_ = -1;
 
     Calibration calibration_;
     std::vector<double> latency_early_, latency_late_;
@@ -698,6 +758,8 @@ void tb_check_tracks_seen() { bench->check_tracks_seen(); }
 double tb_latency_early() { return bench->latency_early(); }
 double tb_latency_late() { return bench->latency_late(); }
 int tb_retrain_count() { return bench->retrain_count(); }
+long long tb_worst_retrain(int cause) { return static_cast<long long>(bench->worst_retrain_crossings(cause)); }
+void tb_core_reset(double time_ps) { bench->core_reset(time_ps); }
 int tb_lane_uncertain(int lane) { return bench->lane_uncertain(lane); }
 long long tb_compared() { return static_cast<long long>(bench->compared()); }
 

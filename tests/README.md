@@ -102,7 +102,7 @@ of `prim_clk`, and every data change is checked against the 4.17 ns setup and
 | top.traffic | bring-up, random traffic against the model, tracks at the edge keys, equal-rank neighbours, tracks with layers a crossing late, host bus traffic during triggering, single bad words, pin timing and check bits | latency, DR2, DR3, DR4 | fail, edge tracks at keys 0, 1, 126 and 127 (known) |
 | top.mask | a lane masked, a lane with a bad word and a lane unmasked in mid-triad, where no hit may appear at the other half-strips of the distrip | R4 | pass |
 | top.retrain | a lane losing 3 words (retrain at the recorded tap) and 26 words (full training), timed from the first bad word, latency unchanged | link recovery, DR5 | pass |
-| top.reset | side reset, loss of the machine clock and power-on reset in mid-traffic, each with a bus access in the first cycle after it ends, output pins low and no bus answer during rst120 | resets of one domain | fail, see below (known) |
+| top.reset | side reset of the left lanes with `sclk_left_rst` asserted and the right side untouched, a link loss of one front-end board, loss of the machine clock and power-on reset in mid-traffic, each with a bus access in the first cycle after it ends, a bus error for a request inside rst120, output pins low and empty primitives after it, latency, write phases and recorded taps unchanged after the side reset, each retrain at most 1,000 crossings | resets of one domain, link recovery | pass |
 | top.drift | every lane's phase wandering by 150 ps with traffic | drifting clocks | pass |
 | top.phase_k_of_4 | latency of the earliest and latest lane at 4 lane phases across a crossing (12 with `--long`), the same after a second power-on and after a loss of the machine clock | latency, DR1, R1, R3 | pass |
 
@@ -134,7 +134,3 @@ and `tests/known_failures.txt` names them for the CI summary.
   cathode layers inside the chamber, so at the reset threshold of 5 they give
   no primitive. The model agrees with the design. The expectation was
   written for a threshold of 4.
-* top.reset: a side reset (0x106) is made inside the lane unit and does not
-  assert the top-level `sclk_left_rst`, one lane took 1,004 crossings to
-  return after it, over the specification's 1,000, and the crossings in
-  flight when rst120 rose are still expected at the output.
