@@ -242,6 +242,14 @@ array figures are our estimate, not a synthesis result. The first out-of-
 context synthesis of the full array, with the seventeenth template, checks
 them. Above 80% we look for more sharing in the array and do not cut function.
 
+The synthesis results are higher. Out of context, the array of commit
+0285e94 packs to 45,224 logic cells (LUT4 positions, carry halves included)
+and 19,175 flip-flops with 16 templates, against the 41,343 estimated above.
+The whole design of that commit packs to 67,475 logic cells (80.7%), with the
+GEM inputs still idle, so synthesis removes the GEM half of the array. The
+lane front end (about 9,400 cells), the selection (8,600) and the lookup
+(3,200) are each well above their lines in the table.
+
 Ethernet transmit clock
 -----------------------
 

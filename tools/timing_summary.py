@@ -65,6 +65,13 @@ def main():
         if source == sink:
             continue
         delay = sum(step["delay"] for step in path["path"])
+        # nextpnr gives pins and asynchronous reset inputs the name <async>.
+        # Those paths are no clock crossing and are judged against the
+        # interface budgets, so they are listed here and not counted.
+        if "<async>" in (source, sink):
+            print(f"LISTED {args.name} pin or reset path {source} -> {sink}: {delay:.2f} ns, "
+                  "not a clock crossing, see Derivations, External interface timing")
+            continue
         match = [b for b in bounds if b[0].match(source) and b[1].match(sink)]
         if not match:
             check(f"crossing {source} -> {sink}", False, f"{delay:.2f} ns, no bound listed")

@@ -118,12 +118,14 @@ phases give.
 The simulation models have no pad delays, so the latencies leave out the
 input buffer and the ODDRX1F clock-to-pin delay, 4.0 ns together in
 "Derivations". They are counted from the first bit of the lane word that
-carries the start bit. On the RTL of commit 96c1eb9 the worst case over the
-four phase cases is 274.5 ns, and it is the same after a second power-on and
-after a loss of the machine clock. The first half leaves the pins 18 clk120
-cycles after `lanes_valid`. A retrain took 26 crossings when the recorded tap
-still worked and 850 crossings after a loss of 26 words, both from the first
-bad word.
+carries the start bit. On the RTL of commit 5d8c55c the worst case over the
+four phase cases is 280.7 ns (phase 3 of 4, 274.5 ns at phase 0), and each
+case gives the same figure after a second power-on and after a loss of the
+machine clock. A retrain took 26 crossings when the recorded tap still
+worked and 725 crossings after a loss of 26 words (top.retrain). After a
+side reset every left lane was back within 188 crossings, and after a link
+loss of one front-end board within 863 crossings (top.reset), both from the
+first bad word or the reset write.
 
 ## Open failures
 
