@@ -11,18 +11,19 @@ The specification is in `doc/` (start with `doc/index.rst`). The pin plan is
 
 ## Status
 
-Figures below come from commit 96c1eb9 (tests, synthesis, packing) and
-commit 07c6b80 (the first full-size place and route, `runs/full_pnr`).
+Test figures come from commit 5d8c55c, synthesis and the full-size place and
+route from commit 0285e94 (`runs/full_pnr`). Later commits change the
+records, the documents and the timing summary, not the design.
 
 | Target | State | Figure and record |
 |---|---|---|
 | Pin plan frozen in the first commit, every port with its pin and standard | met | `runs/io_ring`, checked in CI by `tools/check_constraints.py` |
 | Trigger path at full width, lanes to output pins, bit-exact with the model | met in simulation | tests/top traffic, drift and phase cases, crossing by crossing against the model |
-| Latency of at most 12 crossings, the same after every reset | met in simulation, without pad delays | worst 274.5 ns at the pins over a crossing of lane phase, identical after a machine-clock loss |
-| Lane retrain within 1,000 crossings | open | 850 crossings after a link loss, but 1,004 after a side reset |
-| 120 MHz on every clock, hold too, on the committed seed and one of three others | open | placement estimate 57.9 MHz on clk120, routing did not finish (`runs/full_pnr`) |
-| Units timed alone 160 MHz out of context | open | lanes 161-184 MHz (`runs/ooc_lanes`), pattern array 134.2 MHz best seed (`runs/ooc_pattern_array`), selection and lookup 112.6 and 123.2 MHz on two seeds (`runs/ooc_select`) |
-| LUT and block RAM budget | open | 69,315 LUT4 (82%) packed against 64,000, 70 of 208 block RAMs |
+| Latency of at most 12 crossings, the same after every reset | met in simulation, without pad delays | worst 280.7 ns at the pins over four lane phases, identical after a second power-on and after a machine-clock loss |
+| Lane retrain within 1,000 crossings | met in simulation | 725 crossings for one lane after a link loss, 863 for a board of eight lanes, 188 after a side reset (item 3 gives the case not tested) |
+| 120 MHz on every clock, hold too, on the committed seed and one of three others | open | routed and packed: clk120 97.9 MHz on seed 2, every other clock, hold and every crossing bound pass (`runs/full_pnr`) |
+| Units timed alone 160 MHz out of context | open | lanes 161-184 MHz (`runs/ooc_lanes`), pattern array 134.2 MHz best seed (`runs/ooc_pattern_array`), selection and lookup 112.6 and 123.2 MHz (`runs/ooc_select`) |
+| LUT and block RAM budget | open | 67,475 logic cells (80.7%) with the GEM half of the array removed, against 64,000 LUTs budgeted, 70 of 208 block RAMs |
 | GEM receive, latency ring and event buffer, Ethernet, monitors | not built | ports kept at the top, driven idle |
 | Efficiency and fake rate from the model | met | `runs/model_study` |
 | Release checks (coverage, gate-level smoke test, four-state run, full-length rates) | not built | `make release` fails on each |
@@ -81,29 +82,31 @@ are those of the machine image; the rest comes from Debian packages.
 Each item has its reason. The CI run lists the known test failures by name
 (`tests/known_failures.txt`) and still fails on any other failure.
 
-1. **Timing is not met.** The full-size placement estimates clk120 at 57.9
-   MHz against 120 MHz, and none of the three seeds finished routing
-   (`runs/full_pnr`). Candidate selection and lookup reach 112.6 and 123.2 MHz
-   out of context on two seeds against 160 MHz, after fourteen runs and one
-   added cycle (`runs/ooc_select`). Routing is 75 to 80% of every critical
-   path there, and the choice cycle needs six LUT levels where four fit. The
-   pattern array reaches 134.2 MHz on its best seed (item 17).
-2. **LUT use is over the budget.** 66,518 LUT4 (79%) were placed for commit
-   07c6b80, and the RTL of 96c1eb9 packs to 69,315 LUT4 (82%) and 81,005 of
-   83,640 logic cells (96%, carry halves included), against 64,000 LUT4
-   budgeted and the plan's 80% line. Placement at this fill is the likely
-   reason the routers did not converge. The lane front end takes about 9,000
-   LUTs against 2,600, candidate selection and lookup about 12,750 against
-   4,800, and the triad decoder 4,800 against 3,400. The seventeenth template
-   would add more. More sharing in the array is needed, never less function.
-3. **Retrain after a side reset misses 1,000 crossings.** One lane took 1,004
-   crossings (tests/top reset). The quick retrain at the recorded tap fails
-   after a reset because the word-position counter restarts, so every lane
-   falls back to a full training. The worst case of the shared eye search is
-   not proven below 1,000 crossings either.
-4. **Known test failure top.reset.** Besides item 3, a side reset does not
-   reach the top-level `sclk_left_rst` net, and the testbench still expects
-   the crossings that were in flight when the core reset rose.
+1. **Timing is not met.** The routed design reaches 97.9 MHz on clk120
+   against 120 MHz (commit 0285e94, seed 2). Its worst path is the ghost
+   cycle of candidate selection, and on commit 2775d3f it was the register
+   bus. About 13,000 endpoints lie within 2.3 ns of the limit, so no single
+   fix closes it. Candidate selection and lookup reach 112.6 and 123.2 MHz
+   out of context (`runs/ooc_select`), because the choice cycle needs six
+   LUT levels where four fit and the latency leaves no cycle to add.
+2. **Only one seed per commit has routed.** Router1 took 56 to 61 minutes
+   per seed at 80 to 87% fill, the other router1 seeds were still routing
+   when the record was written, and router2 diverged. The release rule of
+   the committed seed and one of three others is not met.
+3. **Retrain after a side reset with failing taps is not tested.** After a
+   side reset the lanes come back at their recorded taps within 188
+   crossings. If the recorded taps fail, 16 lanes train in full together,
+   and that case reached 1,004 crossings before the retrain found the
+   recorded bit again. The worst case of the shared eye search is not proven
+   below 1,000 crossings.
+4. **LUT use is over the budget.** The whole design packs to 67,475 logic
+   cells (80.7%), and that is with the GEM inputs idle, so synthesis removes
+   the GEM half of the array. Out of context, with GEM, the array alone packs
+   to 45,224 cells against the 41,343 LUTs estimated in "Derivations" and
+   the requirement's 26,000 for template scoring. The lane front end (about
+   9,400 cells against 2,600), candidate selection (8,600 against 4,000) and
+   the lookup (3,200 against 800) are over their lines too. More sharing is
+   needed, never less function.
 5. **Known test failure top.traffic.** The directed edge tracks at keys 0, 1,
    126 and 127 have four cathode layers inside the chamber and give no
    primitive at the reset threshold of 5. The model agrees with the design;
@@ -119,11 +122,16 @@ Each item has its reason. The CI run lists the known test failures by name
    and the monitors. Their pins are idle, the PHY is held in reset, and the
    register bus is reached through the JTAG bridge. The review findings DR7,
    DR8, DR9 and R5 have no test.
-9. **Crossing bounds are not measured on routed delays**, because no seed
-   has routed. The placement estimates are in `runs/full_pnr`.
+9. **The register bus crosses the die in one cycle.** On commit 2775d3f the
+   worst routed path ran from the bus owner flag through the lane unit to
+   the JTAG bridge (10.61 ns). A registered answer in `bus_mux` was tried;
+   with it top.reset saw an output data change on a `prim_clk` edge during
+   the crossing-offset calibration after a board reset, which was not
+   explained, so the change was taken out.
 10. **Lane I/O cells are not timed.** nextpnr refuses DELAYF out of context,
-    so `runs/ooc_lanes` times the lane fabric with stand-ins. The IDDRX2F
-    bit order and latency in `sim/ecp5` are assumptions.
+    so `runs/ooc_lanes` times the lane fabric with stand-ins, and the full
+    run does not time DELAYF and IDDRX2F against the eye. The IDDRX2F bit
+    order and latency in `sim/ecp5` are assumptions.
 11. **Register 0x012 applies a crossing late** when the slot reads are in
     phase 2 and the write is answered in phase 0 or 1, which differs from
     "Interface", section Where requests meet.
@@ -137,10 +145,18 @@ Each item has its reason. The CI run lists the known test failures by name
     checked against vendor data.
 16. **Release checks are not built:** line coverage, the gate-level smoke
     test, the four-state Icarus run and the full-length rate runs. `make
-    release` fails on each of them.
-17. **The pattern array misses 160 MHz out of context.** Its best routed
-    seed reached 134.2 MHz after five attempts (`runs/ooc_pattern_array`).
-    Every critical path carries a position's sums to keys up to 14 positions
-    away over 3 to 5 ns of routing, and the five cycles of its schedule are
-    all used. The whole-design flow does not yet drop the unused carry
-    outputs, which costs two logic cells per carry chain.
+    release` fails on each of them. The carry chain clean-up is proved on
+    small cases (tests/flow) and checked chain by chain on random inputs,
+    but the cleaned whole-design netlist has not been simulated.
+17. **The pattern array misses 160 MHz out of context.** Attempt 5 reached
+    134.2 MHz on its best seed (`runs/ooc_pattern_array`). Every critical
+    path carries a position's sums to keys up to 14 positions away over 3 to
+    5 ns of routing, and the five cycles of its schedule are all used. The
+    leaner array of commit 0285e94 had not finished routing out of context
+    when this was written.
+18. **Power-on does not clear the lane records.** "Clocks and resets" says
+    the power-on reset clears them, but `board_reset_n` leaves them.
+19. **A loss of sclk phase is not counted as a lost link.** It now resets
+    the side's lanes like a host side reset, so the lane's lost bit (0x100)
+    is cleared and the retrain is not counted. The restart after a phase
+    drift while running has no test.

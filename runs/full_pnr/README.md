@@ -1,88 +1,135 @@
-# First full-size place and route
+# Full-size place and route
 
-The whole design of commit 07c6b80 was synthesized with `flow/synth.tcl`
-(yosys 0.69, `synth_ecp5 -nowidelut`) and placed and routed with
-nextpnr-ecp5 0.11.1 on the frozen constraints, `--placer static`, no
-allow-fail or allow-unconstrained option. Seeds 1 and 2 ran with the default
-router (router1) through `flow/pnr_seeds.sh`. Seed 3 ran by hand with
-`--router router2`, after router1 was seen to stall. The JTAG register
-bridge was already in this commit, so the weights and tables are live and
-synthesis keeps them.
+The whole design is synthesized with `flow/synth.tcl` (yosys 0.69,
+`synth_ecp5 -nowidelut`) and placed and routed with nextpnr-ecp5 0.11.1 on
+the frozen constraints, `--placer static`, no allow-fail or
+allow-unconstrained option. `make full` runs `flow/pnr_seeds.sh` on seeds 1
+to 4 side by side. Seeds that did not go through the script ran by hand with
+the same options, and the table says which. The GEM receiver is not built, so
+its image layers are constant zero and synthesis removes the GEM half of the
+pattern array in all of these runs.
 
-## Utilisation
+## Result
+
+The design of commit 0285e94 places, routes and packs to a bitstream. clk120
+reaches 97.9 MHz on seed 2 against 120.25 MHz. Every other clock passes, nextpnr
+reports no hold violation, and every clock crossing is within its bound.
+
+| Commit | Logic cells | Seed | Router | clk120 after placement | Routed clk120 | Place / route |
+|---|---|---|---|---|---|---|
+| 07c6b80 | 81,005 (96.8%), carry outputs kept | 1, 2 (script), 3 (by hand) | router1, router2 | 57.9, 60.4, 57.4 MHz | none routed, stopped | 2,545 s / stopped after 4,253 s |
+| 2775d3f | 72,716 (86.9%) | 2 (script) | router1 | 70.2 MHz | **94.2 MHz** | 750 s / 3,349 s |
+| 2775d3f | | 1 (script) | router1 | 58.0 MHz | still routing at this record, 24,727 arcs left after 4,396 s | |
+| 2775d3f | | 3 (by hand) | router2 | 65.6 MHz | stopped, overuse rose from 10,297 to 17,418 wires | |
+| 0285e94 | 67,475 (80.7%) | 2 (script) | router1 | 76.8 MHz | **97.9 MHz** | 520 s / 3,663 s |
+| 0285e94 | | 1 (script) | router1 | 76.1 MHz | still routing at this record, 60,593 arcs left after 3,667 s | |
+| 0285e94 | | 4 (by hand) | router1 | 80.7 MHz | still routing at this record, 117,858 arcs left after 1,913 s | |
+| 0285e94 | | 3 (by hand) | router2 | | stopped, overuse rose from 4,839 to 7,442 wires | |
+
+Between the first and second run the pattern array left the key layer out of
+its template sums and the whole-design flow began dropping unused carry
+outputs. Between the second and third, carry chains start from a spare half
+instead of nextpnr's feed-in cell (`flow/carry_chains.py`). Each nextpnr run
+took about 2.2 GB.
+
+Utilisation of commit 0285e94, seed 2:
 
 ```
-Info:     Total LUT4s:     66518/83640    79%
-Info:      Total DFFs:     31012/83640    37%
+Info:     Total LUT4s:     65865/83640    78%
+Info:         logic LUTs:  40429/83640    48%
+Info:         carry LUTs:  24596/83640    29%
+Info:      Total DFFs:     34505/83640    41%
 Info: 	          TRELLIS_IO:     164/    365    44%
-Info: 	                DCCA:       5/     56     8%
 Info: 	              DP16KD:      70/    208    33%
 Info: 	             EHXPLLL:       3/      4    75%
+Info: 	             IOLOGIC:      65/    224    29%
+Info: 	        TRELLIS_COMB:   67475/  83640    80%
 ```
 
-The three PLLs were placed at the sites of the I/O ring (`X1/Y4/EHXPLL_UL`,
-`X125/Y4/EHXPLL_UR`, `X2/Y94/EHXPLL_LL`), and both edge clocks were promoted
-to their bank edge clocks. The 79% of LUT4 is above the specification's
-budget of 64,000 (77%), and the later RTL of commit 96c1eb9 packs to 69,315
-(82%), with 81,005 of 83,640 logic cells (96%) once the carry halves are
-counted.
+Timing of the same seed, from `tools/timing_summary.py` with
+`flow/crossing_bounds.txt`:
+
+```
+FAIL seed2 setup clk120: 97.9 MHz against 120.3 MHz
+PASS seed2 setup host_bridge.jtck: 327.3 MHz against 12.0 MHz
+PASS seed2 setup phy_clk125$TRELLIS_IO_IN: 326.7 MHz against 125.0 MHz
+PASS seed2 setup sclk_left: 163.3 MHz against 120.3 MHz
+PASS seed2 setup sclk_right: 171.7 MHz against 120.3 MHz
+PASS seed2 setup clk40: 228.4 MHz against 40.1 MHz
+PASS seed2 hold: no hold or min-delay violation reported
+PASS seed2 crossing clk120 -> host_bridge.jtck: 1.95 ns against 40.00 ns
+PASS seed2 crossing clk120 -> sclk_left: 4.11 ns against 8.33 ns
+PASS seed2 crossing clk120 -> sclk_right: 4.66 ns against 8.33 ns
+PASS seed2 crossing host_bridge.jtck -> clk120: 1.82 ns against 8.33 ns
+PASS seed2 crossing sclk_left -> clk120: 4.18 ns against 6.25 ns
+PASS seed2 crossing sclk_right -> clk120: 4.15 ns against 6.25 ns
+PASS seed2 crossing clk40 -> clk120: 1.07 ns against 4.17 ns
+```
+
+nextpnr also reports paths from and to `<async>`, which are pins and
+asynchronous reset inputs (at most 14.81 ns into jtck and 14.04 ns from
+clk120). They are no clock crossing and the summary lists them apart. The
+bitstream of this seed packs with `ecppack --compress` (1,460,280 bytes).
+
+## Critical paths
+
+On commit 0285e94 the worst clk120 path is the ghost cycle of candidate
+selection, from a column's rank out of the array through the group pick to
+the near flags of the group, 10.21 ns with 7.8 ns of routing:
+
+```
+clk-to-q   0.40   0.40  key_rank[33]                  (51,28)
+routing    1.53   1.93                                (51,28) -> (67,29)
+logic      0.18   2.11  group pick, four LUT levels
+routing    1.05   5.63                                (68,30) -> (68,40)
+routing    2.54   9.28  selection.survivor[7]         (66,42) -> (76,61)
+logic      0.18  10.10  near flags
+setup      0.00  10.21
+```
+
+On commit 2775d3f it was the register bus, 10.61 ns from the bus owner flag
+through the lane unit to the clock enable of the JTAG bridge's read data,
+with three routes of 2.1 to 2.6 ns across the die. Registering the answer in
+`bus_mux` cuts that path, but with it `top.reset` saw an output data change
+on a `prim_clk` edge during the crossing-offset calibration after a board
+reset, and the change was taken out again (README, known issues).
+
+nextpnr reports only the worst path of each clock pair. The slack histogram
+of seed 2 of commit 0285e94 has about 13,000 endpoints in its lowest bin,
+which spans -1.9 to +2.3 ns, so fixing one path will not close 120 MHz alone.
+
+```
+Info: [ -1898,   2329) |**********************+
+Info: [  2329,   6556) |************************************************************
+Info: [  6556,  10783) |**************+
+```
 
 ## Placement
 
-| Seed | Router | Placement | clk120 after placement | Worst slack |
-|---|---|---|---|---|
-| 1 | router1 | 2,545 s | 57.87 MHz | -8.96 ns |
-| 2 | router1 | 1,957 s | 60.43 MHz | |
-| 3 | router2 | 2,182 s | 57.44 MHz | |
+`placement_0285e94_seed2.png` is the routed placement of commit 0285e94,
+seed 2, drawn by `tools/placement_png.py` (one pixel per tile, the top of the
+die at the top). The lane receivers (green) sit along the top rows between
+the LVDS banks of the left and right edges, the triad decoder and image
+(blue) and the lookup tables (orange) at the upper left, the pattern array
+(red) fills the lower two thirds, and candidate selection (yellow) lies
+inside it.
 
-```
-Info: Max frequency for clock         '$glbnet$host_bridge.jtck': 164.12 MHz (PASS at 12.00 MHz)
-Info: Max frequency for clock '$glbnet$phy_clk125$TRELLIS_IO_IN': 204.21 MHz (PASS at 125.00 MHz)
-Info: Max frequency for clock               '$glbnet$sclk_right': 141.88 MHz (PASS at 120.25 MHz)
-Info: Max frequency for clock                '$glbnet$sclk_left': 158.78 MHz (PASS at 120.25 MHz)
-Info: Max frequency for clock                            'clk40': 128.01 MHz (PASS at 40.08 MHz)
-Info: Max frequency for clock                   '$glbnet$clk120': 57.87 MHz (FAIL at 120.25 MHz)
-```
+| Unit | Cells (logic and flip-flops) | Colour |
+|---|---|---|
+| `patterns` | 55,193 | red |
+| `lanes` | 16,386 | green |
+| `selection` | 10,866 | yellow |
+| `image_builder` | 9,425 | blue |
+| `tables` | 7,884 | orange |
 
-The placement estimates of the crossings (seed 1) are all shorter than the
-bounds of "Clocks and resets", section List of crossings. They are estimates
-before routing and do not stand as the routed bound:
+## Not met and not checked
 
-```
-Info: Max delay posedge $glbnet$sclk_left        -> posedge $glbnet$clk120                  : 4.28 ns
-Info: Max delay posedge $glbnet$sclk_right       -> posedge $glbnet$clk120                  : 3.31 ns
-Info: Max delay posedge $glbnet$clk120           -> posedge $glbnet$sclk_left               : 7.07 ns
-Info: Max delay posedge $glbnet$clk120           -> posedge $glbnet$sclk_right              : 5.95 ns
-Info: Max delay posedge $glbnet$host_bridge.jtck -> posedge $glbnet$clk120                  : 3.62 ns
-Info: Max delay negedge clk40                    -> posedge $glbnet$clk120                  : 1.07 ns
-```
-
-## Routing
-
-None of the three seeds had finished routing when this record was written,
-and the runs were stopped there. nextpnr writes its placed netlist only at
-the end, so there is no routed timing report, no crossing bound from routed
-delays, no bitstream and no placement picture of this run.
-
-| Seed | Router | Arcs | Last report read |
-|---|---|---|---|
-| 1 | router1 | 256,027 | 124,666 arcs still to route after 4,253 s of routing |
-| 2 | router1 | 256,038 | 114,095 arcs still to route after 4,812 s of routing |
-| 3 | router2 | 256,038 | 17,817 overused wires at iteration 27, up from 6,672 at iteration 11 |
-
-```
-Info:     324000 |    68529     252476 |  236   711 |    124666|       3.42    4252.71|
-Info:     iter=27 wires=1192658 overused=17817 overuse=18095 archfail=NA
-```
-
-## Cause and next steps
-
-The clk120 estimate of 58 MHz after placement is half the target. The
-out-of-context runs already showed the trigger path short of its 160 MHz goal
-(`runs/ooc_select`: candidate selection and lookup at 109 to 113 MHz), and at
-full size the array and the selection spread over most of the die, so their
-wide compare trees take long routes. With 79% of the LUT4 used, router1 keeps
-ripping up the same congested region. The next run needs the re-timed
-selection and lookup, the array's own out-of-context result, and more
-sharing in the array to bring the LUT4 count back under 80%, before the
-routers are compared again on one netlist.
+- clk120 misses 120 MHz on every routed seed. The best is 97.9 MHz.
+- Only one seed of each commit finished routing by the time of this record,
+  so the release rule (the committed seed and one of three others) is not
+  met. Router1 took 56 to 61 minutes per routed seed at 80 to 87% fill, and
+  router2 diverged on both commits where it was tried.
+- The GEM half of the array is not in these runs (see above). Out of
+  context, with GEM, the array alone packs to 45,224 logic cells.
+- The lane I/O cells are placed and routed here, but nextpnr does not time
+  the DELAYF and IDDRX2F paths against the lane eye.
