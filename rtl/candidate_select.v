@@ -38,18 +38,19 @@ localparam integer ROW = COLUMNS + 2;          // two held columns, then the sli
 localparam integer GROUPS = 14;                // groups of three columns
 localparam integer ELEMENTS = GROUPS + 2;      // the groups, then columns 41 and 42 of the slice
 localparam integer DATA_BITS = RANK_BITS + 12; // rank, template, key
-localparam integer SENDERS = 4;                // slice winners that can make keys 0 to 42 dead
 
-// Key within two of a sent key. The difference is taken once, and its
-// range is checked in gates.
-function near_key;
-    input [6:0] key;
-    input [6:0] sent;
-    reg   [7:0] difference;
+// None and exactly one of four bits
+function none_of_four;
+    input [3:0] bits;
     begin
-        difference = {1'b0, key} - {1'b0, sent};
-        near_key = (difference[7:2] == 6'd0 && difference[1:0] != 2'd3)
-                 || (difference[7:1] == 7'h7F);
+        none_of_four = (bits == 4'd0);
+    end
+endfunction
+
+function one_of_four;
+    input [3:0] bits;
+    begin
+        one_of_four = (bits == 4'd1) || (bits == 4'd2) || (bits == 4'd4) || (bits == 4'd8);
     end
 endfunction
 
@@ -66,6 +67,19 @@ function exactly_one;
         none_high   = (bits[5:3] == 3'd0);
         one_high    = (bits[5:3] == 3'd1) || (bits[5:3] == 3'd2) || (bits[5:3] == 3'd4);
         exactly_one = (one_low & none_high) | (none_low & one_high);
+    end
+endfunction
+
+// Layer count at least the threshold and the key not dead. The dead bit is
+// placed above the count and the width made six, because yosys builds a
+// comparison of four bits or fewer from LUTs in a ripple, and an even
+// width ends the carry chain on its carry output.
+function passes;
+    input [3:0] count;
+    input       dead;
+    input [3:0] limit;
+    begin
+        passes = {~dead, ~dead, count} >= {2'b11, limit};
     end
 endfunction
 
@@ -127,6 +141,14 @@ always @(posedge clk)
         held_template <= key_template[41*5 +: 2*5];
     end
 
+// Rank with its top bit doubled, for comparisons of even width
+function [RANK_BITS:0] wide_rank;
+    input [RANK_BITS-1:0] rank;
+    begin
+        wide_rank = {rank[RANK_BITS-1], rank};
+    end
+endfunction
+
 function [RANK_BITS-1:0] rank_at;
     input [ROW*RANK_BITS-1:0] row;
     input integer position;
@@ -153,12 +175,15 @@ genvar i;
 genvar a;
 genvar b;
 generate
+    // Written with < because yosys builds > and <= from the carry and an
+    // equality tree beside the chain, which costs three more LUT levels.
+    // The top bit is doubled so that the chain ends on a carry output.
     for (i = 3; i <= 45; i = i + 1) begin : adjacent
-        assign next_higher[i] = rank_at(row_rank, i + 1) > rank_at(row_rank, i);
+        assign next_higher[i] = wide_rank(rank_at(row_rank, i)) < wide_rank(rank_at(row_rank, i + 1));
     end
 
     for (i = 2; i <= 44; i = i + 1) begin : two_apart
-        assign second_higher[i] = rank_at(row_rank, i + 2) > rank_at(row_rank, i);
+        assign second_higher[i] = wide_rank(rank_at(row_rank, i)) < wide_rank(rank_at(row_rank, i + 2));
     end
 
     for (i = 4; i <= 45; i = i + 1) begin : judge
@@ -179,19 +204,22 @@ endgenerate
 reg  [COLUMNS-1:0]          dead_ahead;             // dead mask of the slice in the next ghost cycle
 reg  [6*COLUMNS-1:0]        near_ahead;             // same, keys near each slice winner of crossing n
 reg  [6*KEYS-1:0]           entry_near;             // keys near each slice winner of the crossing
-reg  [SENDERS*2-1:0]        sender_near_late;       // keys 41 and 42 near slice winners 0 to 3, a cycle later
 reg  [5:0]                  sent_long;              // slice winner sent with a stretch of 2 or more
-reg  [5:0]                  sent_long_late;
+wire [5:0]                  sent_long_next;         // sent_long of the next cycle
+reg  [5:0]                  sent_recent;            // sent_long now or a cycle ago
 reg  [5:0]                  sent_any;               // slice winner sent
 reg  [2*45-1:0]             entry_near_late;        // keys 0 to 44 near slice winners 0 and 1, a cycle later
 
 // GROUPS OF THREE
 // Two keys within two of each other never both survive, so a group of
-// three neighbouring columns holds at most one survivor and its members
-// can be merged with an OR. The group is alive when its survivor passes
-// the threshold and is not dead. It also notes which slice winners of
-// crossing n its survivor is near, for slices 0 and 1 of crossing n+2,
-// which are judged before the sends of crossing n are known.
+// three neighbouring columns holds at most one survivor, and that can only
+// be the leftmost of the group's highest ranks. The group's rank, template,
+// key and near bits are taken from that member with two LUTs after the
+// comparisons, and the survivor test only decides whether the group is
+// alive. The group is alive when its survivor passes the threshold and is
+// not dead. It also notes which slice winners of crossing n its survivor
+// is near, for slices 0 and 1 of crossing n+2, which are judged before the
+// sends of crossing n are known.
 reg [3*GROUPS-1:0]         group_pick;
 reg [GROUPS-1:0]           group_alive;
 reg [GROUPS*RANK_BITS-1:0] group_rank;
@@ -200,29 +228,32 @@ reg [GROUPS*6-1:0]         group_near;
 
 generate
     for (i = 0; i < GROUPS; i = i + 1) begin : group
-        wire [2:0] pick = survivor[4+3*i +: 3];
+        // Leftmost highest rank: the second member when it beats the first,
+        // and the third when it beats both.
+        wire second_best = next_higher[4+3*i];
+        wire third_best  = second_best ? next_higher[5+3*i] : second_higher[4+3*i];
+        wire [2:0] best  = {third_best, second_best & ~third_best, ~second_best & ~third_best};
         wire [2:0] ready;
-        wire [RANK_BITS-1:0] rank =
-              ({RANK_BITS{pick[0]}} & key_rank[(3*i)*RANK_BITS +: RANK_BITS])
-            | ({RANK_BITS{pick[1]}} & key_rank[(1+3*i)*RANK_BITS +: RANK_BITS])
-            | ({RANK_BITS{pick[2]}} & key_rank[(2+3*i)*RANK_BITS +: RANK_BITS]);
-        wire [4:0] template_number =
-              ({5{pick[0]}} & key_template[(3*i)*5 +: 5])
-            | ({5{pick[1]}} & key_template[(1+3*i)*5 +: 5])
-            | ({5{pick[2]}} & key_template[(2+3*i)*5 +: 5]);
+        wire [RANK_BITS-1:0] rank_pair = second_best ? key_rank[(1+3*i)*RANK_BITS +: RANK_BITS]
+                                                     : key_rank[(3*i)*RANK_BITS +: RANK_BITS];
+        wire [RANK_BITS-1:0] rank = third_best ? key_rank[(2+3*i)*RANK_BITS +: RANK_BITS] : rank_pair;
+        wire [4:0] template_pair = second_best ? key_template[(1+3*i)*5 +: 5] : key_template[(3*i)*5 +: 5];
+        wire [4:0] template_number = third_best ? key_template[(2+3*i)*5 +: 5] : template_pair;
         wire [5:0] near;
 
         for (a = 0; a < 3; a = a + 1) begin : member
-            assign ready[a] = (key_rank[(3*i+a)*RANK_BITS+7 +: 4] >= threshold_now) & ~dead_ahead[3*i+a];
+            assign ready[a] = passes(key_rank[(3*i+a)*RANK_BITS+7 +: 4], dead_ahead[3*i+a], threshold_now);
         end
 
         for (a = 0; a < 6; a = a + 1) begin : sender
-            assign near[a] = |(pick & near_ahead[COLUMNS*a + 3*i +: 3]);
+            wire near_pair = second_best ? near_ahead[COLUMNS*a + 3*i + 1] : near_ahead[COLUMNS*a + 3*i];
+
+            assign near[a] = third_best ? near_ahead[COLUMNS*a + 3*i + 2] : near_pair;
         end
 
         always @(posedge clk) begin
-            group_pick[3*i +: 3]                 <= pick;
-            group_alive[i]                       <= |(pick & ready);
+            group_pick[3*i +: 3]                 <= best;
+            group_alive[i]                       <= |(survivor[4+3*i +: 3] & ready);
             group_rank[RANK_BITS*i +: RANK_BITS] <= rank;
             group_template[5*i +: 5]             <= template_number;
             group_near[6*i +: 6]                 <= near;
@@ -244,79 +275,102 @@ assign late_sent_first = {|(sent_long & {near_ahead[5*COLUMNS+42], near_ahead[4*
                                           near_ahead[2*COLUMNS+41], near_ahead[COLUMNS+41], near_ahead[41]})};
 
 always @(posedge clk)
-    late_ready <= {(key_rank[42*RANK_BITS+7 +: 4] >= threshold_now) & ~dead_ahead[42] & ~late_sent_first[1]
+    late_ready <= {passes(key_rank[42*RANK_BITS+7 +: 4], dead_ahead[42], threshold_now) & ~late_sent_first[1]
                    & next_higher[45] & second_higher[44],
-                   (key_rank[41*RANK_BITS+7 +: 4] >= threshold_now) & ~dead_ahead[41] & ~late_sent_first[0]
+                   passes(key_rank[41*RANK_BITS+7 +: 4], dead_ahead[41], threshold_now) & ~late_sent_first[0]
                    & next_higher[44] & second_higher[43] & ~next_higher[45]};
 
 // COMPARE CYCLE
 // Elements 0 to 13 are the groups of the slice, 14 and 15 its columns 41
 // and 42, judged now in the ghost cycle of the next slice. A lower element
-// holds lower keys, so it wins a tie. Every pair is compared once. For
-// each element the others are taken in four quarters, and each quarter
-// registers whether none or exactly one of its elements beats it. The
-// element's own valid bit joins its last quarter.
+// holds lower keys, so it wins a tie. Every pair is compared once, with
+// four flags above the rank, and an element is valid when all its flags
+// are set. An element that is not valid then beats no valid one, and what
+// it beats does not matter because it is never picked. The flags come
+// late, so they enter only the top of the carry chain. For each element
+// the others are taken in two halves, and each half registers whether
+// none or exactly one of its elements beats it. The element's own valid
+// bit joins its second half.
 wire late_judged = key_valid & ~first_slice;
+wire [4*ELEMENTS-1:0] element_flags;
 wire [ELEMENTS-1:0] element_valid;
 wire [ELEMENTS*RANK_BITS-1:0] element_rank = {held_rank, group_rank};
 wire [ELEMENTS*ELEMENTS-1:0] beats;          // bit 16a + b: element a is valid and beats element b
 
 // Slice 0 of crossing n+2 reaches this cycle in the cycle after the merge
 // of crossing n, and slice 1 a cycle later. Their groups take those sends
-// from sent_long, and columns 41 and 42 of slice 0 likewise.
-wire [5:0] sent_recent = sent_long | sent_long_late;
-wire [1:0] late_sent_near = {|(sent_long[3:0] & {sender_near_late[7], sender_near_late[5],
-                                                 sender_near_late[3], sender_near_late[1]}),
-                             |(sent_long[3:0] & {sender_near_late[6], sender_near_late[4],
-                                                 sender_near_late[2], sender_near_late[0]})};
+// from sent_recent, and columns 41 and 42 of slice 0 take them from
+// late_sent_near, which is registered a cycle early.
+reg  [1:0] late_sent_near;
 
-assign element_valid[14] = late_judged & late_ready[0] & ~second_higher[2] & ~late_sent_near[0];
-assign element_valid[15] = late_judged & late_ready[1] & ~next_higher[3] & ~second_higher[3] & ~late_sent_near[1];
+always @(posedge clk)
+    if (rst)
+        late_sent_near <= 2'b00;
+    else
+        late_sent_near <= {|(sent_long_next[3:0] & {entry_near[3*KEYS+42], entry_near[2*KEYS+42],
+                                                    entry_near[KEYS+42], entry_near[42]}),
+                           |(sent_long_next[3:0] & {entry_near[3*KEYS+41], entry_near[2*KEYS+41],
+                                                    entry_near[KEYS+41], entry_near[41]})};
+
+wire [1:0] late_allowed = {2{late_judged}} & late_ready & ~late_sent_near;
+
+assign element_flags[4*14 +: 4] = {late_allowed[0], ~second_higher[2], 2'b11};
+assign element_flags[4*15 +: 4] = {late_allowed[1], ~next_higher[3], ~second_higher[3], 1'b1};
 
 generate
     for (i = 0; i < GROUPS; i = i + 1) begin : group_valid
-        assign element_valid[i] = group_alive[i] & ~|(sent_recent & group_near[6*i +: 6]);
+        assign element_flags[4*i +: 4] = {group_alive[i],
+                                          ~|(sent_recent[5:4] & group_near[6*i+4 +: 2]),
+                                          ~|(sent_recent[3:2] & group_near[6*i+2 +: 2]),
+                                          ~|(sent_recent[1:0] & group_near[6*i +: 2])};
     end
 
+    for (i = 0; i < ELEMENTS; i = i + 1) begin : valid
+        assign element_valid[i] = &element_flags[4*i +: 4];
+    end
+
+    // The top flag is doubled to give the chain an even width, which ends
+    // it on a carry output instead of an extra LUT.
     for (a = 0; a < ELEMENTS; a = a + 1) begin : compare_row
         for (b = 0; b < ELEMENTS; b = b + 1) begin : compare_column
             if (a == b || (a >= GROUPS && b >= GROUPS)) begin : never
                 assign beats[ELEMENTS*a+b] = 1'b0;
             end else if (a < b) begin : lower
-                wire at_least = element_rank[RANK_BITS*a +: RANK_BITS] >= element_rank[RANK_BITS*b +: RANK_BITS];
+                wire at_least = {element_flags[4*a+3], element_flags[4*a +: 4], element_rank[RANK_BITS*a +: RANK_BITS]}
+                             >= {element_flags[4*b+3], element_flags[4*b +: 4], element_rank[RANK_BITS*b +: RANK_BITS]};
 
-                assign beats[ELEMENTS*a+b] = element_valid[a] & at_least;
-                assign beats[ELEMENTS*b+a] = element_valid[b] & ~at_least;
+                assign beats[ELEMENTS*a+b] = at_least;
+                assign beats[ELEMENTS*b+a] = ~at_least;
             end
         end
     end
 endgenerate
 
-reg [8*ELEMENTS-1:0]         quarters;        // per element: none and one of quarters 0 to 3
+reg [4*ELEMENTS-1:0]         halves;          // per element: none and one of halves 0 and 1
 reg [ELEMENTS*DATA_BITS-1:0] data_held;       // rank, template, key
 
 generate
-    for (b = 0; b < ELEMENTS; b = b + 1) begin : quarter
+    for (b = 0; b < ELEMENTS; b = b + 1) begin : half
         wire [ELEMENTS-2:0] others;
 
         for (a = 0; a < ELEMENTS - 1; a = a + 1) begin : by
             assign others[a] = beats[ELEMENTS*(a < b ? a : a + 1) + b];
         end
 
-        for (a = 0; a < 3; a = a + 1) begin : part
-            wire [3:0] members = others[4*a +: 4];
-
-            always @(posedge clk) begin
-                quarters[8*b + 2*a]     <= (members == 4'd0);
-                quarters[8*b + 2*a + 1] <= (members == 4'd1) | (members == 4'd2) | (members == 4'd4) | (members == 4'd8);
-            end
-        end
-
-        wire [3:0] last_members = {element_valid[b], others[14:12]};
+        // Fours are kept, so that each half is two LUTs after the chains.
+        // The element's own valid bit joins the last four.
+        (* keep *) wire [7:0] fours = {element_valid[b] & (others[14:12] == 3'd0),
+                                       element_valid[b] & (others[14:12] == 3'd1 || others[14:12] == 3'd2
+                                                           || others[14:12] == 3'd4),
+                                       none_of_four(others[11:8]), one_of_four(others[11:8]),
+                                       none_of_four(others[7:4]), one_of_four(others[7:4]),
+                                       none_of_four(others[3:0]), one_of_four(others[3:0])};
 
         always @(posedge clk) begin
-            quarters[8*b + 6] <= (last_members == 4'd8);
-            quarters[8*b + 7] <= (last_members == 4'd9) | (last_members == 4'd10) | (last_members == 4'd12);
+            halves[4*b]     <= fours[1] & fours[3];
+            halves[4*b + 1] <= (fours[0] & fours[3]) | (fours[1] & fours[2]);
+            halves[4*b + 2] <= fours[5] & fours[7];
+            halves[4*b + 3] <= (fours[4] & fours[7]) | (fours[5] & fours[6]);
         end
     end
 
@@ -350,14 +404,10 @@ wire [ELEMENTS-1:0] second;
 
 generate
     for (b = 0; b < ELEMENTS; b = b + 1) begin : choose
-        wire [7:0] q = quarters[8*b +: 8];
-        wire none_low  = q[0] & q[2];
-        wire one_low   = (q[1] & q[2]) | (q[0] & q[3]);
-        wire none_high = q[4] & q[6];
-        wire one_high  = (q[5] & q[6]) | (q[4] & q[7]);
+        wire [3:0] h = halves[4*b +: 4];
 
-        assign first[b]  = none_low & none_high;
-        assign second[b] = (one_low & none_high) | (none_low & one_high);
+        assign first[b]  = h[0] & h[2];
+        assign second[b] = (h[1] & h[2]) | (h[0] & h[3]);
     end
 endgenerate
 
@@ -390,7 +440,9 @@ end
 // crossing, whose winners are registered from the cycle of slice 1 on.
 // Entries of one slice are already in order, entries of different slices
 // are compared as they arrive, and the cycle after slice 2 picks the best
-// two of the entries still in place.
+// two of the entries still in place. Every entry carries the bounds of
+// the keys near it, and the sent winners take theirs along, so that the
+// removal is two comparisons rather than a subtraction and a range check.
 localparam integer ENTRIES = 6;
 
 reg  [3:0]             held_found;         // entries 0 to 3
@@ -401,22 +453,34 @@ reg  [3:0]             held_removed;
 reg  [3:0]             early_at_least;     // bit 2p + q: rank of entry p at least that of entry 2 + q
 reg  [2:0]             crossing_stretch;
 reg  [1:0]             sent_found;         // winners of the previous crossing that make keys dead
+reg  [63:0]            held_bounds;        // entries 0 to 3, lowest and highest near key
+reg  [31:0]            sent_bounds;        // winners of the previous crossing, likewise
 
 wire merge_first  = slice_valid && slice_index == 2'd0;
 wire merge_second = slice_valid && slice_index == 2'd1;
 wire merge_last   = slice_valid && slice_index == 2'd2;
 
-function removed_by_sent;
-    input [6:0]  key;
-    input [1:0]  live;
-    input [13:0] keys;
+// Lowest and highest key within two of a key
+function [15:0] near_bounds;
+    input [6:0] key;
     begin
-        removed_by_sent = (live[0] & near_key(key, keys[6:0])) | (live[1] & near_key(key, keys[13:7]));
+        near_bounds = {{1'b0, key} + 8'd2, (key[6:1] == 6'd0) ? 8'd0 : {1'b0, key} - 8'd2};
     end
 endfunction
 
-wire [1:0] slice_removed = {removed_by_sent(slice_key[13:7], sent_found, winner_key),
-                            removed_by_sent(slice_key[6:0], sent_found, winner_key)};
+function removed_by_sent;
+    input [6:0]  key;
+    input [1:0]  live;
+    input [31:0] bounds;
+    begin
+        removed_by_sent = (live[0] & ({1'b0, key} >= bounds[7:0]) & (bounds[15:8] >= {1'b0, key}))
+                        | (live[1] & ({1'b0, key} >= bounds[23:16]) & (bounds[31:24] >= {1'b0, key}));
+    end
+endfunction
+
+wire [31:0] slice_bounds = {near_bounds(slice_key[13:7]), near_bounds(slice_key[6:0])};
+wire [1:0]  slice_removed = {removed_by_sent(slice_key[13:7], sent_found, sent_bounds),
+                             removed_by_sent(slice_key[6:0], sent_found, sent_bounds)};
 
 always @(posedge clk) begin
     if (merge_first) begin
@@ -424,6 +488,7 @@ always @(posedge clk) begin
         held_entry_rank[0 +: 2*RANK_BITS]      <= slice_rank;
         held_entry_template[0 +: 10]           <= slice_template;
         held_entry_key[0 +: 14]                <= slice_key;
+        held_bounds[0 +: 32]                   <= slice_bounds;
     end
 
     if (merge_second) begin
@@ -431,12 +496,13 @@ always @(posedge clk) begin
         held_entry_rank[2*RANK_BITS +: 2*RANK_BITS] <= slice_rank;
         held_entry_template[10 +: 10]          <= slice_template;
         held_entry_key[14 +: 14]               <= slice_key;
-        held_removed <= {slice_removed, removed_by_sent(held_entry_key[13:7], sent_found, winner_key),
-                         removed_by_sent(held_entry_key[6:0], sent_found, winner_key)};
-        early_at_least <= {held_entry_rank[RANK_BITS +: RANK_BITS] >= slice_rank[RANK_BITS +: RANK_BITS],
-                           held_entry_rank[RANK_BITS +: RANK_BITS] >= slice_rank[0 +: RANK_BITS],
-                           held_entry_rank[0 +: RANK_BITS] >= slice_rank[RANK_BITS +: RANK_BITS],
-                           held_entry_rank[0 +: RANK_BITS] >= slice_rank[0 +: RANK_BITS]};
+        held_bounds[32 +: 32]                  <= slice_bounds;
+        held_removed <= {slice_removed, removed_by_sent(held_entry_key[13:7], sent_found, sent_bounds),
+                         removed_by_sent(held_entry_key[6:0], sent_found, sent_bounds)};
+        early_at_least <= {wide_rank(held_entry_rank[RANK_BITS +: RANK_BITS]) >= wide_rank(slice_rank[RANK_BITS +: RANK_BITS]),
+                           wide_rank(held_entry_rank[RANK_BITS +: RANK_BITS]) >= wide_rank(slice_rank[0 +: RANK_BITS]),
+                           wide_rank(held_entry_rank[0 +: RANK_BITS]) >= wide_rank(slice_rank[RANK_BITS +: RANK_BITS]),
+                           wide_rank(held_entry_rank[0 +: RANK_BITS]) >= wide_rank(slice_rank[0 +: RANK_BITS])};
     end
 
     if (merge_last)
@@ -452,7 +518,8 @@ wire [ENTRIES*ENTRIES-1:0] ahead;
 generate
     for (a = 0; a < 4; a = a + 1) begin : against_last
         for (b = 0; b < 2; b = b + 1) begin : place
-            assign late_at_least[2*a+b] = held_entry_rank[RANK_BITS*a +: RANK_BITS] >= slice_rank[RANK_BITS*b +: RANK_BITS];
+            assign late_at_least[2*a+b] = wide_rank(held_entry_rank[RANK_BITS*a +: RANK_BITS])
+                                        >= wide_rank(slice_rank[RANK_BITS*b +: RANK_BITS]);
         end
     end
 
@@ -481,6 +548,7 @@ reg [ENTRIES-1:0]          in_place_held;
 reg [2*RANK_BITS-1:0]      last_rank;
 reg [9:0]                  last_template;
 reg [13:0]                 last_key;
+reg [31:0]                 last_bounds;
 
 always @(posedge clk) begin
     if (rst)
@@ -493,6 +561,7 @@ always @(posedge clk) begin
     last_rank     <= slice_rank;
     last_template <= slice_template;
     last_key      <= slice_key;
+    last_bounds   <= slice_bounds;
 end
 
 // Best two of the entries still in place
@@ -535,7 +604,21 @@ endfunction
 wire [RANK_BITS+14:0] take_first  = take_entry(pick_first, entry_rank, entry_template, entry_key);
 wire [RANK_BITS+14:0] take_second = take_entry(pick_second, entry_rank, entry_template, entry_key);
 
+wire [ENTRIES*16-1:0] entry_bounds = {last_bounds, held_bounds};
+
+function [15:0] take_bounds;
+    input [ENTRIES-1:0]    choice;
+    input [ENTRIES*16-1:0] bounds;
+    integer n;
+    begin
+        take_bounds = 16'd0;
+        for (n = 0; n < ENTRIES; n = n + 1)
+            take_bounds = take_bounds | ({16{choice[n]}} & bounds[16*n +: 16]);
+    end
+endfunction
+
 wire long_stretch = crossing_stretch[2] | crossing_stretch[1];
+assign sent_long_next = {6{pick_valid & long_stretch}} & (pick_first | pick_second);
 
 always @(posedge clk) begin
     if (rst) begin
@@ -546,7 +629,7 @@ always @(posedge clk) begin
         sent_any      <= 6'd0;
     end else begin
         winners_valid <= pick_valid;
-        sent_long     <= {6{pick_valid & long_stretch}} & (pick_first | pick_second);
+        sent_long     <= sent_long_next;
         sent_any      <= {6{pick_valid}} & (pick_first | pick_second);
         if (pick_valid) begin
             winner_found <= {|pick_second, |pick_first};
@@ -559,35 +642,72 @@ always @(posedge clk) begin
         winner_template <= {take_second[14:10], take_first[14:10]};
         winner_key      <= {take_second[9:3], take_first[9:3]};
         winner_source   <= {take_second[2:0], take_first[2:0]};
+        sent_bounds     <= {take_bounds(pick_second, entry_bounds), take_bounds(pick_first, entry_bounds)};
     end
 end
 
 // Keys near each slice winner, for the dead masks of crossing n+2. Each
-// mask covers only the keys its entry can reach.
-function [KEYS-1:0] near_mask;
-    input [6:0] key;
-    input       found;
+// mask covers only the keys its entry can reach. The winner key is decoded
+// once by eighths and once as ranges of its low three bits, and the decodes
+// are kept, so that every mask bit is a single LUT after them.
+wire [2*KEYS-1:0] winner_near;     // bit 128p + k: slice winner p lies within two of key k
+
+function [7:0] span;
     input integer low;
     input integer high;
+    integer n;
+    begin
+        for (n = 0; n < 8; n = n + 1)
+            span[n] = (n >= low && n <= high);
+    end
+endfunction
+
+generate
+    for (a = 0; a < 2; a = a + 1) begin : near_decode
+        wire [6:0]  key = slice_key[7*a +: 7];
+        (* keep *) wire [15:0] eighth;
+
+        for (i = 0; i < 16; i = i + 1) begin : by_eighth
+            assign eighth[i] = (key[6:3] == i);
+        end
+
+        for (i = 0; i < KEYS; i = i + 1) begin : by_key
+            localparam integer LOW  = (i < 2) ? 0 : i - 2;
+            localparam integer HIGH = (i > KEYS - 3) ? KEYS - 1 : i + 2;
+            localparam integer LOW_EIGHTH  = LOW / 8;
+            localparam integer HIGH_EIGHTH = HIGH / 8;
+            localparam [7:0]   LOW_SPAN  = span(LOW % 8, (LOW_EIGHTH == HIGH_EIGHTH) ? HIGH % 8 : 7);
+            localparam [7:0]   HIGH_SPAN = (LOW_EIGHTH == HIGH_EIGHTH) ? 8'd0 : span(0, HIGH % 8);
+
+            (* keep *) wire in_low  = slice_found[a] & LOW_SPAN[key[2:0]];
+            (* keep *) wire in_high = slice_found[a] & HIGH_SPAN[key[2:0]];
+
+            assign winner_near[KEYS*a + i] = (eighth[LOW_EIGHTH] & in_low) | (eighth[HIGH_EIGHTH] & in_high);
+        end
+    end
+endgenerate
+
+function [KEYS-1:0] near_range;
+    input [KEYS-1:0] near;
+    input integer    low;
+    input integer    high;
     integer k;
     begin
         for (k = 0; k < KEYS; k = k + 1)
-            near_mask[k] = found && k >= low && k <= high && near_key(k[6:0], key);
+            near_range[k] = near[k] && k >= low && k <= high;
     end
 endfunction
 
 always @(posedge clk) begin
     if (merge_first)
-        entry_near[0 +: 2*KEYS] <= {near_mask(slice_key[13:7], slice_found[1], 0, 44),
-                                    near_mask(slice_key[6:0], slice_found[0], 0, 44)};
+        entry_near[0 +: 2*KEYS] <= {near_range(winner_near[KEYS +: KEYS], 0, 44),
+                                    near_range(winner_near[0 +: KEYS], 0, 44)};
     if (merge_second)
-        entry_near[2*KEYS +: 2*KEYS] <= {near_mask(slice_key[13:7], slice_found[1], 41, 87),
-                                         near_mask(slice_key[6:0], slice_found[0], 41, 87)};
+        entry_near[2*KEYS +: 2*KEYS] <= {near_range(winner_near[KEYS +: KEYS], 41, 87),
+                                         near_range(winner_near[0 +: KEYS], 41, 87)};
     if (merge_last)
-        entry_near[4*KEYS +: 2*KEYS] <= {near_mask(slice_key[13:7], slice_found[1], 84, 127),
-                                         near_mask(slice_key[6:0], slice_found[0], 84, 127)};
-    sender_near_late <= {entry_near[3*KEYS+41 +: 2], entry_near[2*KEYS+41 +: 2],
-                         entry_near[KEYS+41 +: 2], entry_near[41 +: 2]};
+        entry_near[4*KEYS +: 2*KEYS] <= {near_range(winner_near[KEYS +: KEYS], 84, 127),
+                                         near_range(winner_near[0 +: KEYS], 84, 127)};
     entry_near_late  <= {entry_near[KEYS +: 45], entry_near[0 +: 45]};
 end
 
@@ -628,9 +748,9 @@ always @(posedge clk)
 
 always @(posedge clk)
     if (rst)
-        sent_long_late <= 6'd0;
+        sent_recent <= 6'd0;
     else
-        sent_long_late <= sent_long;
+        sent_recent <= sent_long_next | sent_long;
 
 generate
     // Keys near a send, from the slice winner masks. Masks 0 and 1 have

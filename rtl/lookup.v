@@ -268,6 +268,7 @@ reg                     narrow_valid;
 reg [1:0]               narrow_slice;
 reg [4*12-1:0]          rebuilt;         // GEM match and address, by 2 * slice + place
 wire [2*12-1:0]         rebuilt_now;     // slice in the third cycle
+wire [2*11*3-1:0]       address_terms;   // same, address bit of each group before the pick
 
 always @(posedge clk) begin
     if (rst) begin
@@ -299,8 +300,31 @@ generate
             localparam integer CODES = code_width(layer);
             localparam integer GROUPS = group_count(layer);
 
-            // First cycle. The key layer is read at the column itself.
-            wire [6:0] start = column + ((layer == 2) ? 7'd0 : OFFSETS[32*template_number +: 7]);
+            // First cycle. The key layer is read at the column itself. The
+            // offset is built from two kept halves of the template table
+            // and a multiplexer, two LUTs, and each half is an OR of one-hot
+            // terms rather than a table lookup, because yosys turns a lookup
+            // into a ROM and takes the winner registers into it, which puts
+            // the lookup into the choice cycle of candidate_select.
+            reg [6:0] offset_low;
+            reg [6:0] offset_high;
+            integer   entry;
+
+            always @(*) begin
+                offset_low  = 7'd0;
+                offset_high = 7'd0;
+                if (layer != 2)
+                    for (entry = 0; entry < 16; entry = entry + 1) begin
+                        offset_low  = offset_low  | ({7{template_number[3:0] == entry[3:0]}} & OFFSETS[32*entry +: 7]);
+                        offset_high = offset_high | ({7{template_number[3:0] == entry[3:0]}} & OFFSETS[32*(entry+16) +: 7]);
+                    end
+            end
+
+            (* keep *) wire [6:0] offset_low_kept  = offset_low;
+            (* keep *) wire [6:0] offset_high_kept = offset_high;
+            wire [6:0] offset = template_number[4] ? offset_high_kept : offset_low_kept;
+
+            wire [6:0] start = column + offset;
             reg  [6:0] start_held;
 
             always @(posedge clk)
@@ -330,18 +354,23 @@ generate
                 group_hot <= start_group;
 
             // Third cycle
-            wire [CODES-1:0] code;
+            wire [CODES-1:0]        code;
+            wire [CODES*GROUPS-1:0] terms;
 
             for (i = 0; i < CODES; i = i + 1) begin : pick
-                assign code[i] = |(group_hot & narrowed[GROUPS*i +: GROUPS]);
+                assign terms[GROUPS*i +: GROUPS] = group_hot & narrowed[GROUPS*i +: GROUPS];
+                assign code[i] = |terms[GROUPS*i +: GROUPS];
             end
 
             if (layer == 2) begin : key_hit
                 assign address[0] = code[0];
+                assign address_terms[33*place +: 3] = {{(3-GROUPS){1'b0}}, terms};
             end else if (layer < 6) begin : cathode
                 localparam integer FIELD = (layer < 2) ? 1 + 2 * layer : 2 * layer - 1;
 
                 assign address[FIELD +: 2] = code;
+                assign address_terms[33*place + 3*FIELD +: 3]     = {{(3-GROUPS){1'b0}}, terms[0 +: GROUPS]};
+                assign address_terms[33*place + 3*FIELD + 3 +: 3] = {{(3-GROUPS){1'b0}}, terms[GROUPS +: GROUPS]};
             end else begin : gem
                 assign gem_hit[layer] = code[0];
             end
@@ -419,22 +448,47 @@ always @(posedge clk) begin
 end
 
 // TABLE ADDRESSES
-function [11:0] rebuilt_entry;
-    input [47:0] entries;
-    input [23:0] last_slice;
-    input [2:0]  source;
-    reg   [11:0] first_pair;
-    reg   [11:0] second_pair;
+// Each address bit is three LUTs deep, held by keep attributes, so that
+// the mapper does not stack the pick on the group choice of slice 2 ahead
+// of the long routes to the block RAMs. The first LUTs pick within slices
+// 0 and 1 and join the group terms of slice 2, the second picks the place
+// in slice 2 and the third the slice. Sources 6 and 7 do not occur.
+function [5:0] source_select;
+    input [2:0] source;
     begin
-        first_pair    = source[0] ? entries[12 +: 12] : entries[0 +: 12];
-        second_pair   = source[0] ? entries[36 +: 12] : entries[24 +: 12];
-        rebuilt_entry = source[2] ? (source[0] ? last_slice[12 +: 12] : last_slice[0 +: 12])
-                                  : (source[1] ? second_pair : first_pair);
+        source_select = {source[2] & source[0], source[2] & ~source[0],
+                         ~source[2] & source[1] & source[0], ~source[2] & source[1] & ~source[0],
+                         ~source[2] & ~source[1] & source[0], ~source[2] & ~source[1] & ~source[0]};
     end
 endfunction
 
-wire [11:0] source_first  = rebuilt_entry(rebuilt, rebuilt_now, winner_source[2:0]);
-wire [11:0] source_second = rebuilt_entry(rebuilt, rebuilt_now, winner_source[5:3]);
+wire [5:0]  select_first  = source_select(winner_source[2:0]);
+wire [5:0]  select_second = source_select(winner_source[5:3]);
+wire [10:0] address_first;
+wire [10:0] address_second;
+
+generate
+    for (place = 0; place < 2; place = place + 1) begin : address_place
+        wire [2:0] source = winner_source[3*place +: 3];
+
+        for (i = 0; i < 11; i = i + 1) begin : address_bit
+            (* keep *) wire slice_0 = ~source[1] & (source[0] ? rebuilt[12 + i] : rebuilt[i]);
+            (* keep *) wire slice_1 = source[1] & (source[0] ? rebuilt[36 + i] : rebuilt[24 + i]);
+            (* keep *) wire place_0 = |address_terms[3*i +: 3];
+            (* keep *) wire place_1 = |address_terms[33 + 3*i +: 3];
+            (* keep *) wire slice_2 = source[0] ? place_1 : place_0;
+
+            if (place == 0) begin : first
+                assign address_first[i] = source[2] ? slice_2 : slice_0 | slice_1;
+            end else begin : second
+                assign address_second[i] = source[2] ? slice_2 : slice_0 | slice_1;
+            end
+        end
+    end
+endgenerate
+
+wire [1:0]  gem_match      = {|(select_second & {rebuilt_now[23], rebuilt_now[11], rebuilt[47], rebuilt[35], rebuilt[23], rebuilt[11]}),
+                              |(select_first & {rebuilt_now[23], rebuilt_now[11], rebuilt[47], rebuilt[35], rebuilt[23], rebuilt[11]})};
 
 // Fields of a missing candidate are cleared here, so that its word comes
 // out as zero without a multiplexer behind the tables.
@@ -457,7 +511,7 @@ always @(posedge clk) begin
 
     if (winners_valid) begin
         fetch_found    <= winner_found;
-        fetch_gem      <= winner_found & {source_second[11], source_first[11]};
+        fetch_gem      <= winner_found & gem_match;
         fetch_count    <= {{4{winner_found[1]}} & winner_rank[21:18], {4{winner_found[0]}} & winner_rank[10:7]};
         fetch_template <= {{5{winner_found[1]}} & winner_template[9:5], {5{winner_found[0]}} & winner_template[4:0]};
         fetch_key      <= {{7{winner_found[1]}} & winner_key[13:7], {7{winner_found[0]}} & winner_key[6:0]};
@@ -481,7 +535,7 @@ genvar copy;
 genvar t;
 generate
     for (copy = 0; copy < 2; copy = copy + 1) begin : table_copy
-        wire [10:0] read_address = (copy == 1) ? source_second[10:0] : source_first[10:0];
+        wire [10:0] read_address = (copy == 1) ? address_second : address_first;
         wire [5:0]  read_template = {winner_found[copy], winner_template[5*copy +: 5]};
 
         for (t = 0; t < NUM_TEMPLATES; t = t + 1) begin : table_template

@@ -197,3 +197,103 @@ Out of context the pair takes 9,450 LUT4, 1,722 CCU2C, 9,648 FF and 64 DP16KD (1
 - The INITVAL layout of the DP16KD attempt follows yosys' own mapping and was not checked on hardware. That version is not in the repository.
 - Hold timing, the full design and the inferred block RAM output path in the full chip were not examined.
 - The dead-time bypass still assumes a crossing every three cycles, as `pattern_array` delivers.
+
+## Mapping the stages (runs 15 to 28)
+
+We kept the schedule, the ports and the function of both units and worked on how each cycle maps. The flow gained the carry-chain clean-up that the whole-design flow runs between yosys and nextpnr. The wrapper is the one of run 14.
+
+```
+yosys ... synth_ecp5 -top ooc_select -nowidelut -json ooc.json
+python3 flow/carry_chains.py ooc.json ooc_pnr.json
+nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json ooc_pnr.json --out-of-context --freq 160 \
+  --placer static --seed N --report reportN.json --detailed-timing-report
+```
+
+Run 15 is the code of run 14 in this flow. On seed 1 its choice path ran through eight LUTs, the last two in front of registers named after the rebuild adder. Most of the depth in this and the following runs came from the way yosys maps the RTL.
+
+### Causes and fixes
+
+- yosys builds `a > b` and `a <= b` from the carry and an equality tree beside the chain, three LUT levels deep. All 86 ghost comparisons were of this kind (run 18, 8.01 ns from `key_rank` to `group_near`, seven LUTs after a one-cell chain). They are written with `<` now, and every rank comparison has an even width (top bit doubled), so the chain ends on its carry output instead of a LUT. This alone took the pair from 9,103 to 8,041 LUT4 (run 19).
+- yosys does not map a comparison of four bits or fewer to a carry chain. The threshold test of every key was a LUT ripple behind the threshold multiplexer, eight LUTs to `group_alive` in run 23. It is a six-bit chain now, with the dead bit above the layer count (run 25).
+- The template offset of the rebuild was a constant table indexed by `slice_template`. yosys turns it into a ROM and merges the winner registers into it as its address register, so the table ran in the choice cycle of `candidate_select`. The offset is an OR of one-hot terms now, in two kept halves (runs 18 and 28).
+- The near masks of the slice winners were 256 subtractions of the key from a constant, about 550 CCU2C. The winner key is now decoded once by eighths and by ranges of its low bits, one LUT each (run 28).
+- abc9 fills the depth of every cone that it does not see as critical, and it sees the carry chains as the critical paths. The halves, the table address and the offset halves are therefore held with `keep` where a shorter form exists.
+
+The RTL changes by stage:
+
+- Ghost cycle: a group's rank, template, key and near bits are those of its leftmost highest member, which is the only member that can survive. That is two LUTs after the comparisons.
+- Compare cycle: each element carries four flags above its rank (group alive, and not near each pair of sent slice winners). An element is valid when all are set, so the valid bit enters the top of the 16-bit chain and no LUT sits between the chain and the beats. The sends are held in one register, and those for columns 41 and 42 are registered a cycle early.
+- Halves instead of quarters: the compare cycle registers none and one per half, so the choice cycle has one LUT to the first and second and three for the pick.
+- Merge: every entry carries the bounds of its near keys, and the sent winners take theirs along, so the removal by the previous crossing is two 8-bit comparisons.
+- Table address: the entry is picked with one-hot selects, and slice 2 enters as its group terms, three kept LUTs ahead of the block RAMs.
+
+Tried and dropped: halves with the valid bit formed ahead of the chain (runs 17 and 20), the offset less the slice origin as one constant (run 23, six LUTs ahead of the adder), the place of entries 4 and 5 applied in the pick (run 22, the pick cycle grew), and an address copy per group of four templates (runs 21 to 25, no gain over the seed spread).
+
+### Results
+
+| Run | Change | Seed 1 | Seed 2 |
+|---|---|---|---|
+| 15 | code of run 14, carry-chain clean-up | 125.64 MHz | 118.27 MHz |
+| 16 | leftmost highest member, valid above the rank, one-hot table address | 120.16 | 116.05 |
+| 17 | halves, near masks by eighths (dropped) | 104.71 | 103.55 |
+| 18 | offset without a ROM, sends of columns 41 and 42 a cycle early | 124.91 | 124.50 |
+| 19 | comparisons with `<` | 131.65 | 126.81 |
+| 20 | halves (dropped) | 117.23 | 121.58 |
+| 21 | flags above the rank, halves, even widths, address per template group | 128.75 | 133.76 |
+| 22 | bounds for the removal, place of entries 4 and 5 in the pick | 123.62 | 130.33 |
+| 23 | offset less origin, kept address parts, kept fours | 113.25 | 123.62 |
+| 24 | run 23 without the start constant and the pick change | 130.41 | 134.12 |
+| 25 | six-bit threshold chain, kept group match | 129.42 | 116.40 |
+| 26 | flat table address, no template groups | 127.18 | 141.40 |
+| 27 | table address as three kept LUTs | 129.18 | 134.39 |
+| 28 | offset in kept halves, near masks by eighths, the code as it stands | 130.06 | 143.08 |
+
+Seeds of one netlist still differ by up to 14 MHz, and runs 24 to 28 lie within that spread of each other. We kept run 28, which has the fewest LUTs and the fastest seed.
+
+Run 28, seed 1, is limited by the table address, whose last net crosses the die:
+
+```
+Info:      logic  0.18  4.84 Source tables.table_copy[1].read_address_LUT4_Z_1.F
+Info:    routing  2.67  7.51 Net tables.address_second[9] (59,47) -> (114,46)
+Info:      setup  0.17  7.69 Source tables.table_copy[1].table_template[14].memory.0.1.ADB12
+Info: 1.29 ns logic, 6.40 ns routing
+ERROR: Max frequency for clock 'clk': 130.06 MHz (FAIL at 160.00 MHz)
+```
+
+Seed 2 is limited by the compare cycle (`group_near` to `halves`, 6.99 ns, 5.32 ns of it routing). The slowest register groups over 6.25 ns in run 28 are these:
+
+| Group | Seed 1 | Seed 2 |
+|---|---|---|
+| table address (block RAM `AD`) | 7.51 ns | below 6.25 ns |
+| `halves` (compare cycle) | 7.41 ns | 6.99 ns |
+| `read_register` (block RAM output) | 6.94 ns | below 6.25 ns |
+| `narrowed` (rebuild, second cycle) | 6.75 ns | below 6.25 ns |
+| `ahead_held` (merge) | 6.63 ns | 6.78 ns |
+| `group_alive` (ghost cycle) | 6.60 ns | 6.57 ns |
+
+Resources of each unit synthesized alone, and of the pair out of context:
+
+| | LUT4 | CCU2C | FF | DP16KD |
+|---|---|---|---|---|
+| `candidate_select`, before | 5,866 | 1,533 | 2,271 | 0 |
+| `candidate_select`, run 28 | 3,851 | 1,725 | 2,325 | 0 |
+| `lookup`, 16 templates, before | 3,726 | 56 | 5,597 | 64 |
+| `lookup`, 16 templates, run 28 | 3,768 | 56 | 5,597 | 64 |
+| pair, run 15 | 9,450 | 1,722 | 9,648 | 64 |
+| pair, run 28 | 7,542 | 1,781 | 9,654 | 64 |
+
+In LUT4 terms the pair goes from 12,894 to 11,104.
+
+### Checks
+
+- The unit testbench passes all ten cases, also with `--long`.
+- The top-level cases give the same results as before these changes: `traffic` fails with the same four edge-track mismatches, and the other eight pass.
+- The design lint passes.
+
+### Not met and not checked
+
+- 160 MHz is not met. Run 28 reaches 130.06 and 143.08 MHz, so 120 MHz is met out of context on both seeds.
+- The table address is now the limit on one seed. Its logic is at three LUTs, the least a six-way pick allows without wide LUTs, and most of the path is the route to 32 block RAMs. A copy of the address per group of four templates did not help (runs 21 to 25).
+- The `keep` attributes hold structure against abc9 and need a look when yosys changes. A delay target for abc9 would be a flow setting and was not tried.
+- The whole design was not placed and routed with these units, and hold timing was not examined.
+- The 17-template build was not synthesized.
