@@ -27,7 +27,7 @@ testbenches and runs at the commit named in the README.
        ("Derivations", section Latency).
      - tests/top phase_0_of_4 to phase_3_of_4, both primitives at the pins
        over a crossing of lane phase and after a machine-clock loss: pass,
-       worst 274.5 ns without pad delays
+       worst 280.7 ns without pad delays
    * - DR2
      - Three slices of 43 keys cover 129 keys and cannot overlap, so a
        straight track at half-strip 42 or 43 fired in slices 0 and 1 and a
@@ -67,7 +67,9 @@ testbenches and runs at the commit named in the README.
      - Training in the sclk domain, a coarse sweep with edge refinement, and
        the recorded tap tried first. Worst case 907 crossings
        ("Derivations", section Retrain time).
-     - tests/top retrain: pass, 850 crossings after a 26-word loss.
+     - tests/top retrain: pass, 725 crossings after a 26-word loss.
+       tests/top reset: pass, 863 crossings after a board link loss and 188
+       after a side reset.
        tests/top reset: one lane took 1,004 crossings after a side reset,
        fail, listed in the known issues
    * - DR6
@@ -116,8 +118,9 @@ testbenches and runs at the commit named in the README.
      - The array's cost is derived with the seventeenth template
        ("Derivations", section Resources). Above 80% more sharing, never
        less function.
-     - runs/ooc_select and runs/full_pnr: 66,518 LUT4 (79%) placed against
-       the 64,000 budgeted, over the budget and routing not finished
+     - runs/ooc_pattern_array (45,224 logic cells for the array alone) and
+       runs/full_pnr (67,475 logic cells, 80.7%, placed and routed with the
+       GEM half of the array removed): over the budget
    * - C1
      - A 125 MHz clock derived from the 40.079 MHz crossing clock runs at
        125.247 MHz, 1,975 ppm fast against the 100 ppm of IEEE 802.3.

@@ -22,7 +22,7 @@ records, the documents and the timing summary, not the design.
 | Latency of at most 12 crossings, the same after every reset | met in simulation, without pad delays | worst 280.7 ns at the pins over four lane phases, identical after a second power-on and after a machine-clock loss |
 | Lane retrain within 1,000 crossings | met in simulation | 725 crossings for one lane after a link loss, 863 for a board of eight lanes, 188 after a side reset (item 3 gives the case not tested) |
 | 120 MHz on every clock, hold too, on the committed seed and one of three others | open | routed and packed: clk120 97.9 MHz on seed 2, every other clock, hold and every crossing bound pass (`runs/full_pnr`) |
-| Units timed alone 160 MHz out of context | open | lanes 161-184 MHz (`runs/ooc_lanes`), pattern array 134.2 MHz best seed (`runs/ooc_pattern_array`), selection and lookup 112.6 and 123.2 MHz (`runs/ooc_select`) |
+| Units timed alone 160 MHz out of context | open | lanes 161-184 MHz (`runs/ooc_lanes`), pattern array 134.2 MHz best seed (`runs/ooc_pattern_array`), selection and lookup 130.1 and 143.1 MHz on two seeds after commit 0285e94 (`runs/ooc_select`, run 28) |
 | LUT and block RAM budget | open | 67,475 logic cells (80.7%) with the GEM half of the array removed, against 64,000 LUTs budgeted, 70 of 208 block RAMs |
 | GEM receive, latency ring and event buffer, Ethernet, monitors | not built | ports kept at the top, driven idle |
 | Efficiency and fake rate from the model | met | `runs/model_study` |
@@ -86,9 +86,10 @@ Each item has its reason. The CI run lists the known test failures by name
    against 120 MHz (commit 0285e94, seed 2). Its worst path is the ghost
    cycle of candidate selection, and on commit 2775d3f it was the register
    bus. About 13,000 endpoints lie within 2.3 ns of the limit, so no single
-   fix closes it. Candidate selection and lookup reach 112.6 and 123.2 MHz
-   out of context (`runs/ooc_select`), because the choice cycle needs six
-   LUT levels where four fit and the latency leaves no cycle to add.
+   fix closes it. Candidate selection and lookup have since been remapped
+   and reach 130.1 and 143.1 MHz out of context (`runs/ooc_select`, run
+   28), limited by the route of the table address to the block RAMs and by
+   the compare cycle. The whole design has not been routed with them yet.
 2. **Only one seed per commit has routed.** Router1 took 56 to 61 minutes
    per seed at 80 to 87% fill, the other router1 seeds were still routing
    when the record was written, and router2 diverged. The release rule of
@@ -104,8 +105,9 @@ Each item has its reason. The CI run lists the known test failures by name
    the GEM half of the array. Out of context, with GEM, the array alone packs
    to 45,224 cells against the 41,343 LUTs estimated in "Derivations" and
    the requirement's 26,000 for template scoring. The lane front end (about
-   9,400 cells against 2,600), candidate selection (8,600 against 4,000) and
-   the lookup (3,200 against 800) are over their lines too. More sharing is
+   9,400 cells against 2,600), candidate selection (about 7,300 against
+   4,000 after run 28 of `runs/ooc_select`) and the lookup (about 3,900
+   against 800) are over their lines too. More sharing is
    needed, never less function.
 5. **Known test failure top.traffic.** The directed edge tracks at keys 0, 1,
    126 and 127 have four cathode layers inside the chamber and give no
