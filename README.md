@@ -154,8 +154,9 @@ Each item has its reason. The CI run lists the known test failures by name
     134.2 MHz on its best seed (`runs/ooc_pattern_array`). Every critical
     path carries a position's sums to keys up to 14 positions away over 3 to
     5 ns of routing, and the five cycles of its schedule are all used. The
-    leaner array of commit 0285e94 had not finished routing out of context
-    when this was written.
+    leaner array of commit 0285e94 was placed alone at estimates of 99.6
+    and 110.4 MHz and stopped unrouted after 6,750 s of routing, while in
+    the whole design it routes with the rest.
 18. **Power-on does not clear the lane records.** "Clocks and resets" says
     the power-on reset clears them, but `board_reset_n` leaves them.
 19. **A loss of sclk phase is not counted as a lost link.** It now resets
