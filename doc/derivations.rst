@@ -73,7 +73,7 @@ The selection took one cycle more than first budgeted, to bring its choice
 logic closer to its clock (``runs/ooc_select``). Counted from the first bit of
 word n instead, the same path would take 300.9 ns, so the margin depends on
 counting from the triad bit, as the requirement does. The top-level testbench
-measures 274.5 ns without pad delays.
+measures 274.5 to 280.7 ns without pad delays over four lane phases.
 
 The lanes can have any phase against clk40. Step 4 takes the position of the
 word's last bit within its 4-bit group and the sample point, at most one sclk

@@ -70,8 +70,6 @@ testbenches and runs at the commit named in the README.
      - tests/top retrain: pass, 725 crossings after a 26-word loss.
        tests/top reset: pass, 863 crossings after a board link loss and 188
        after a side reset.
-       tests/top reset: one lane took 1,004 crossings after a side reset,
-       fail, listed in the known issues
    * - DR6
      - A word search before the sweep never ends on a lane sampled at its bit
        edge. Framing passes half the time there, so 16 good words in a row
