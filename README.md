@@ -126,10 +126,15 @@ Each item has its reason. The CI run lists the known test failures by name
    DR8, DR9 and R5 have no test.
 9. **The register bus crosses the die in one cycle.** On commit 2775d3f the
    worst routed path ran from the bus owner flag through the lane unit to
-   the JTAG bridge (10.61 ns). A registered answer in `bus_mux` was tried;
-   with it top.reset saw an output data change on a `prim_clk` edge during
-   the crossing-offset calibration after a board reset, which was not
-   explained, so the change was taken out.
+   the JTAG bridge (10.61 ns). A registered answer in `bus_mux` was tried.
+   It moved the host's writes by a cycle, and top.reset then saw output
+   data change on a `prim_clk` edge right after a write of 0x012 during the
+   crossing-offset calibration after a board reset, so the change was taken
+   out. Reading `primitive_out` gives the likely cause: its half-crossing
+   count restarts at every `prim_valid` instead of following
+   `crossing_phase`, so when a write of 0x012 moves `lanes_valid` within the
+   crossing, one output crossing on the pins is cut short. This is not
+   fixed and has no test of its own.
 10. **Lane I/O cells are not timed.** nextpnr refuses DELAYF out of context,
     so `runs/ooc_lanes` times the lane fabric with stand-ins, and the full
     run does not time DELAYF and IDDRX2F against the eye. The IDDRX2F bit
