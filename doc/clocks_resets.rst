@@ -195,19 +195,21 @@ constrained in place and route. Each crossing has a bound on its routed delay
 instead, checked on the routed timing report. nextpnr reports the longest
 path between each pair of clocks, and a pair passes when that path is within
 the tightest bound of the pair. Where nextpnr times a pair of related PLL
-clocks itself, that check stands as well. The figures are filled in by the
-implementation runs.
+clocks itself, that check stands as well. The measured figures are the
+longest routed path of the pair on commit 0285e94, seed 2 (``runs/full_pnr``),
+so both rows of one pair show the same figure. Crossings of units that are
+not built have none yet.
 
 ================  ================  =====================  ========  ========  ====================================
 From              To                Signals                Bound     Measured  Method
 ================  ================  =====================  ========  ========  ====================================
-sclk left, right  clk120            lane words             6.25 ns   not yet   4-slot buffer indexed by crossing
+sclk left, right  clk120            lane words             6.25 ns   4.18 ns   4-slot buffer indexed by crossing
                                                                                number, fresh toggle, read one cycle
                                                                                after the latest write
-clk120            sclk left, right  training, resets       8.3 ns    not yet   toggle handshake with held data
-sclk left, right  clk120            lane status            8.3 ns    not yet   two-flop synchronizers, snapshot
+clk120            sclk left, right  training, resets       8.3 ns    4.66 ns   toggle handshake with held data
+sclk left, right  clk120            lane status            8.3 ns    4.18 ns   two-flop synchronizers, snapshot
                                                                                handshake for counters and fields
-clk40             clk120            crossing phase marker  4.17 ns   not yet   one PLL, fixed phase, toggled on the
+clk40             clk120            crossing phase marker  4.17 ns   1.07 ns   one PLL, fixed phase, toggled on the
                                                                                falling clk40 edge and sampled by
                                                                                the clk120 edges 4.17 ns before and
                                                                                after it
@@ -225,9 +227,9 @@ tx125             clk120            register requests      8.0 ns    not yet   f
 clk120            tx125             replies, settings      8.0 ns    not yet   four-phase handshake with held data
 every clock       clk120            meter counts           8.0 ns    not yet   count in its own domain, gate from
                                                                                tx125 by toggle, snapshot handshake
-jtck              clk120            JTAG register request  8.3 ns    not yet   toggle handshake, fields held in jtck
+jtck              clk120            JTAG register request  8.3 ns    1.82 ns   toggle handshake, fields held in jtck
                                                                                until the answer toggle returns
-clk120            jtck              JTAG reply             40 ns     not yet   toggle handshake, reply held until
+clk120            jtck              JTAG reply             40 ns     1.95 ns   toggle handshake, reply held until
                                                                                the next request
 every domain      every domain      resets, lock           1 period  not yet   two-flop synchronizers
 ================  ================  =====================  ========  ========  ====================================
