@@ -107,8 +107,11 @@ Each item has its reason. The CI run lists the known test failures by name
    the requirement's 26,000 for template scoring. The lane front end (about
    9,400 cells against 2,600), candidate selection (about 7,300 against
    4,000 after run 28 of `runs/ooc_select`) and the lookup (about 3,900
-   against 800) are over their lines too. More sharing is
-   needed, never less function.
+   against 800) are over their lines too. In a trial synthesis of commit
+   b811b5b with the GEM image driven from the pins (a change that is not
+   committed), the whole design packs to 72,797 logic cells (87.0%), and
+   the units not built add about 10,900 LUTs at the requirement's figures,
+   which would not fit. More sharing is needed, never less function.
 5. **Known test failure top.traffic.** The directed edge tracks at keys 0, 1,
    126 and 127 have four cathode layers inside the chamber and give no
    primitive at the reset threshold of 5. The model agrees with the design;
