@@ -21,7 +21,7 @@ records, the documents and the timing summary, not the design.
 | Trigger path at full width, lanes to output pins, bit-exact with the model | met in simulation | tests/top traffic, drift and phase cases, crossing by crossing against the model |
 | Latency of at most 12 crossings, the same after every reset | met in simulation, without pad delays | worst 280.7 ns at the pins over four lane phases, identical after a second power-on and after a machine-clock loss |
 | Lane retrain within 1,000 crossings | met in simulation | 725 crossings for one lane after a link loss, 863 for a board of eight lanes, 188 after a side reset (item 3 gives the case not tested) |
-| 120 MHz on every clock, hold too, on the committed seed and one of three others | open | routed and packed: clk120 97.9 MHz on seed 2, every other clock, hold and every crossing bound pass (`runs/full_pnr`) |
+| 120 MHz on every clock, hold too, on the committed seed and one of three others | open | routed and packed on two seeds: clk120 102.0 and 97.9 MHz, every other clock, hold and every crossing bound pass (`runs/full_pnr`) |
 | Units timed alone 160 MHz out of context | open | lanes 161-184 MHz (`runs/ooc_lanes`), pattern array 134.2 MHz best seed (`runs/ooc_pattern_array`), selection and lookup 130.1 and 143.1 MHz on two seeds after commit 0285e94 (`runs/ooc_select`, run 28) |
 | LUT and block RAM budget | open | 67,475 logic cells (80.7%) with the GEM half of the array removed, against 64,000 LUTs budgeted, 70 of 208 block RAMs |
 | GEM receive, latency ring and event buffer, Ethernet, monitors | not built | ports kept at the top, driven idle |
@@ -82,18 +82,19 @@ are those of the machine image; the rest comes from Debian packages.
 Each item has its reason. The CI run lists the known test failures by name
 (`tests/known_failures.txt`) and still fails on any other failure.
 
-1. **Timing is not met.** The routed design reaches 97.9 MHz on clk120
-   against 120 MHz (commit 0285e94, seed 2). Its worst path is the ghost
-   cycle of candidate selection, and on commit 2775d3f it was the register
-   bus. About 13,000 endpoints lie within 2.3 ns of the limit, so no single
-   fix closes it. Candidate selection and lookup have since been remapped
+1. **Timing is not met.** The routed design reaches 102.0 and 97.9 MHz on
+   clk120 against 120 MHz (commit 0285e94, seeds 1 and 2). The worst paths
+   are the register bus (seed 1) and the ghost cycle of candidate selection
+   (seed 2). About 13,000 endpoints lie within 2.3 ns of the limit, so no
+   single fix closes it. Candidate selection and lookup have since been remapped
    and reach 130.1 and 143.1 MHz out of context (`runs/ooc_select`, run
    28), limited by the route of the table address to the block RAMs and by
    the compare cycle. The whole design has not been routed with them yet.
-2. **Only one seed per commit has routed.** Router1 took 56 to 61 minutes
-   per seed at 80 to 87% fill, the other router1 seeds were still routing
-   when the record was written, and router2 diverged. The release rule of
-   the committed seed and one of three others is not met.
+2. **Routing is slow and not every seed routed.** Router1 took 56 to 106
+   minutes per seed at 80 to 87% fill, some seeds were still routing when
+   the record was written, and router2 diverged. The release rule of the
+   committed seed and one of three others is not met, because no seed meets
+   120 MHz.
 3. **Retrain after a side reset with failing taps is not tested.** After a
    side reset the lanes come back at their recorded taps within 188
    crossings. If the recorded taps fail, 16 lanes train in full together,

@@ -11,9 +11,10 @@ pattern array in all of these runs.
 
 ## Result
 
-The design of commit 0285e94 places, routes and packs to a bitstream. clk120
-reaches 97.9 MHz on seed 2 against 120.25 MHz. Every other clock passes, nextpnr
-reports no hold violation, and every clock crossing is within its bound.
+The design of commit 0285e94 places, routes and packs to a bitstream on two
+seeds. clk120 reaches 102.0 MHz on seed 1 and 97.9 MHz on seed 2 against
+120.25 MHz. On both, every other clock passes, nextpnr reports no hold
+violation, and every clock crossing is within its bound.
 
 | Commit | Logic cells | Seed | Router | clk120 after placement | Routed clk120 | Place / route |
 |---|---|---|---|---|---|---|
@@ -22,7 +23,7 @@ reports no hold violation, and every clock crossing is within its bound.
 | 2775d3f | | 1 (script) | router1 | 58.0 MHz | still routing at this record, 24,727 arcs left after 4,396 s | |
 | 2775d3f | | 3 (by hand) | router2 | 65.6 MHz | stopped, overuse rose from 10,297 to 17,418 wires | |
 | 0285e94 | 67,475 (80.7%) | 2 (script) | router1 | 76.8 MHz | **97.9 MHz** | 520 s / 3,663 s |
-| 0285e94 | | 1 (script) | router1 | 76.1 MHz | still routing at this record, 60,593 arcs left after 3,667 s | |
+| 0285e94 | | 1 (script) | router1 | 76.1 MHz | **102.0 MHz** | 492 s / 6,352 s |
 | 0285e94 | | 4 (by hand) | router1 | 80.7 MHz | still routing at this record, 117,858 arcs left after 1,913 s | |
 | 0285e94 | | 3 (by hand) | router2 | | stopped, overuse rose from 4,839 to 7,442 wires | |
 
@@ -73,7 +74,10 @@ bitstream of this seed packs with `ecppack --compress` (1,460,280 bytes).
 
 ## Critical paths
 
-On commit 0285e94 the worst clk120 path is the ghost cycle of candidate
+On commit 0285e94, seed 1, the worst clk120 path is the register bus again,
+9.81 ns from `bus_addr` through the address decode of the register file and
+the lane unit to the clock enable of a slot marker in the left slot buffer.
+On seed 2 it is the ghost cycle of candidate
 selection, from a column's rank out of the array through the group pick to
 the near flags of the group, 10.21 ns with 7.8 ns of routing:
 
@@ -125,10 +129,11 @@ inside it.
 ## Not met and not checked
 
 - clk120 misses 120 MHz on every routed seed. The best is 97.9 MHz.
-- Only one seed of each commit finished routing by the time of this record,
-  so the release rule (the committed seed and one of three others) is not
-  met. Router1 took 56 to 61 minutes per routed seed at 80 to 87% fill, and
-  router2 diverged on both commits where it was tried.
+- Seeds 1 and 2 of commit 0285e94 and seed 2 of commit 2775d3f routed,
+  none of them at 120 MHz, so the release rule (the committed seed and one
+  of three others) is not met. Router1 took 56 to 106 minutes per routed
+  seed at 80 to 87% fill, and router2 diverged on both commits where it was
+  tried.
 - The GEM half of the array is not in these runs (see above). Out of
   context, with GEM, the array alone packs to 45,224 logic cells.
 - The lane I/O cells are placed and routed here, but nextpnr does not time
