@@ -37,13 +37,15 @@ make ci
 ```
 
 `.ci/run` installs the Debian packages the flow uses (`tools/install_deps.sh`)
-and calls it. From a clean clone of commit 5b0abd9 with an empty HOME it took
-19 minutes and ended `ci: 100 passed, 0 failed`, with the two known failures
-listed below. It runs, in order: a check that every tool is present, a parse
-of every specification document, a Verilator lint of the whole design, the
-model's unit tests, the testbenches (`tests/run_tests.sh`), synthesis of the
-whole design with yosys, nextpnr packing for the device, the constraint
-checks, and the planted bugs. It ends with one line `ci: N passed, N failed`.
+and calls it. From a clean clone of commit 7a9a2a3 with an empty HOME, on a
+machine busy with four place-and-route runs, it took 23 minutes and ended
+`ci: 103 passed, 0 failed`, with the one known failure listed below. It
+runs, in order: a check that every tool is present, a parse of every
+specification document, a Verilator lint of the whole design, the model's
+unit tests, the testbenches and the proof of the carry chain clean-up
+(`tests/run_tests.sh`), synthesis of the whole design with yosys, the carry
+chain clean-up and nextpnr packing for the device, the constraint checks,
+and the planted bugs. It ends with one line `ci: N passed, N failed`.
 
 Full-size runs are outside CI:
 
