@@ -88,7 +88,7 @@ routing    0.12   7.48  sum_right, setup
 
 **5. Mask in one LUT.** Attempt 3 again, with raw image rows in the position registers in place of the window ORs. The window OR of the layer count moved behind the register, so the mask in front of the long route is a single LUT. The seeds routed at 134.2 and 128.2 MHz, and on both the critical path moved to the layer count behind the register (below). Seed 2 needed 79 minutes to route.
 
-**6. Key layer outside and three pairs (commits 2775d3f to 0285e94).** The key layer sits at the key in every template, so it left the 688 template sums and is added to the two entries of the last tree level, beside the compare. The two GEM layers share their centres and are summed once per position, and the six remaining terms form three pairs (layer 0 with the GEM sum, layers 1 and 3, layers 4 and 5), the pairing with the fewest shared sums (1,175). Each scorer now adds three pair sums instead of four, and the tree compares 10-bit ranks. The seeds were placed from the netlist of commit 45bf6a7 with the unused carry outputs dropped, 49,746 TRELLIS_COMB, 7,509 fewer than attempt 5. `flow/carry_chains.py` of commit 0285e94 then starts 2,261 of the carry chains from a spare half of their own instead of a feed-in cell, and the same array packs to 45,224 TRELLIS_COMB, which was not placed out of context. Both seeds placed in about 200 s, at placement estimates of 99.6 and 110.4 MHz, and neither had finished routing when both were stopped after 6,750 s (98,440 and 55,464 arcs left), so attempt 6 has no routed figure. With the array placed alone and packed tightly, the routes from positions to keys congest, while in the whole design (`runs/full_pnr`) the same array routed with the rest in about an hour.
+**6. Key layer outside and three pairs (commits 2775d3f to 0285e94).** The key layer sits at the key in every template, so it left the 688 template sums and is added to the two entries of the last tree level, beside the compare. The two GEM layers share their centres and are summed once per position, and the six remaining terms form three pairs (layer 0 with the GEM sum, layers 1 and 3, layers 4 and 5), the pairing with the fewest shared sums (1,175). Each scorer now adds three pair sums instead of four, and the tree compares 10-bit ranks. The seeds were placed from the netlist of commit 45bf6a7 with the unused carry outputs dropped, 49,746 TRELLIS_COMB, 7,509 fewer than attempt 5. `flow/carry_chains.py` of commit 0285e94 then starts 2,261 of the carry chains from a spare half of their own instead of a feed-in cell, and the same array packs to 45,224 TRELLIS_COMB, which was not placed out of context. Both seeds placed in about 200 s, at placement estimates of 99.6 and 110.4 MHz, and neither had finished routing when both were stopped after 6,750 s (98,440 and 55,464 arcs left), so attempt 6 has no routed figure. With the array placed alone and packed tightly, the routes from positions to keys congest, while in the whole design (`runs/full_pnr`) the same array routed with the rest in about an hour. With tables generated for 17 templates (`tools/gen_tables.py --templates 17` in a copy of commit 1404f28), the array and the selection pass their unit tests (pattern_array random, directed and generated, all ten candidate_select cases); the 17-template array was not synthesized.
 
 ## Critical path at the end
 
