@@ -652,7 +652,7 @@ end
 // are kept, so that every mask bit is a single LUT after them.
 wire [2*KEYS-1:0] winner_near;     // bit 128p + k: slice winner p lies within two of key k
 
-function [7:0] span;
+function [7:0] span;  /* verilator coverage_off */
     input integer low;
     input integer high;
     integer n;
@@ -660,7 +660,7 @@ function [7:0] span;
         for (n = 0; n < 8; n = n + 1)
             span[n] = (n >= low && n <= high);
     end
-endfunction
+endfunction  /* verilator coverage_on */
 
 generate
     for (a = 0; a < 2; a = a + 1) begin : near_decode

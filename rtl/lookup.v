@@ -55,7 +55,7 @@ module lookup #(
 localparam integer COLUMNS = 43;
 localparam integer STRIPS = 128;
 
-function integer centre;
+function integer centre;  /* verilator coverage_off */
     input integer template_number;
     input integer layer;
     reg [7:0] code;
@@ -63,9 +63,9 @@ function integer centre;
         code = TEMPLATE_CENTRES[64 * template_number + 8 * layer +: 8];
         centre = {{24{code[7]}}, code};
     end
-endfunction
+endfunction  /* verilator coverage_on */
 
-function integer half_width;
+function integer half_width;  /* verilator coverage_off */
     input integer layer;
     begin
         if (layer == 2)
@@ -75,9 +75,9 @@ function integer half_width;
         else
             half_width = 1;
     end
-endfunction
+endfunction  /* verilator coverage_on */
 
-function integer lowest_centre;
+function integer lowest_centre;  /* verilator coverage_off */
     input integer layer;
     integer t;
     begin
@@ -87,9 +87,9 @@ function integer lowest_centre;
                 if (centre(t, layer) < lowest_centre)
                     lowest_centre = centre(t, layer);
     end
-endfunction
+endfunction  /* verilator coverage_on */
 
-function integer highest_centre;
+function integer highest_centre;  /* verilator coverage_off */
     input integer layer;
     integer t;
     begin
@@ -99,25 +99,25 @@ function integer highest_centre;
                 if (centre(t, layer) > highest_centre)
                     highest_centre = centre(t, layer);
     end
-endfunction
+endfunction  /* verilator coverage_on */
 
 // The window of a layer covers every half-strip that a column of the
 // slice can reach in that layer. The key layer is read at the key only.
-function integer window_low;
+function integer window_low;  /* verilator coverage_off */
     input integer layer;
     begin
         window_low = lowest_centre(layer) - half_width(layer);
     end
-endfunction
+endfunction  /* verilator coverage_on */
 
-function integer window_size;
+function integer window_size;  /* verilator coverage_off */
     input integer layer;
     begin
         window_size = COLUMNS + highest_centre(layer) - lowest_centre(layer) + 2 * half_width(layer);
     end
-endfunction
+endfunction  /* verilator coverage_on */
 
-function integer window_base;
+function integer window_base;  /* verilator coverage_off */
     input integer layer;
     integer l;
     begin
@@ -125,11 +125,11 @@ function integer window_base;
         for (l = 0; l < layer; l = l + 1)
             window_base = window_base + window_size(l);
     end
-endfunction
+endfunction  /* verilator coverage_on */
 
 // Start of a template's window in the layer window, less the column.
 // Entry t, 32 bits each.
-function [32*32-1:0] offset_table;
+function [32*32-1:0] offset_table;  /* verilator coverage_off */
     input integer layer;
     integer t;
     begin
@@ -137,7 +137,7 @@ function [32*32-1:0] offset_table;
         for (t = 0; t < NUM_TEMPLATES; t = t + 1)
             offset_table[32*t +: 32] = centre(t, layer) - lowest_centre(layer);
     end
-endfunction
+endfunction  /* verilator coverage_on */
 
 localparam integer WINDOW_BITS = window_base(8);
 
@@ -176,21 +176,21 @@ function [1:0] leftmost;
     end
 endfunction
 
-function integer start_count;
+function integer start_count;  /* verilator coverage_off */
     input integer layer;
     begin
         start_count = window_size(layer) - 2 * half_width(layer);
     end
-endfunction
+endfunction  /* verilator coverage_on */
 
-function integer code_width;
+function integer code_width;  /* verilator coverage_off */
     input integer layer;
     begin
         code_width = (layer == 2 || layer >= 6) ? 1 : 2;
     end
-endfunction
+endfunction  /* verilator coverage_on */
 
-function integer code_base;
+function integer code_base;  /* verilator coverage_off */
     input integer layer;
     integer l;
     begin
@@ -198,7 +198,7 @@ function integer code_base;
         for (l = 0; l < layer; l = l + 1)
             code_base = code_base + code_width(l) * start_count(l);
     end
-endfunction
+endfunction  /* verilator coverage_on */
 
 localparam integer CODE_BITS = code_base(8);
 
@@ -255,12 +255,12 @@ end
 // groups at most, only the GEM windows need three. Slices 0 and 1 are
 // kept until the merge. Slice 2 is picked in the cycle of winners_valid,
 // and its addresses go straight to the table address multiplexer.
-function integer group_count;
+function integer group_count;  /* verilator coverage_off */
     input integer layer_number;
     begin
         group_count = (start_count(layer_number) + 31) / 32;
     end
-endfunction
+endfunction  /* verilator coverage_on */
 
 reg                     decode_valid;
 reg [1:0]               decode_slice;
@@ -306,18 +306,31 @@ generate
             // terms rather than a table lookup, because yosys turns a lookup
             // into a ROM and takes the winner registers into it, which puts
             // the lookup into the choice cycle of candidate_select.
-            reg [6:0] offset_low;
-            reg [6:0] offset_high;
-            integer   entry;
+            // The key layer has no offset. It is left out by the generate
+            // condition and not inside the block, because a block that reads
+            // no signal never runs in an event-driven simulator.
+            wire [6:0] offset_low;
+            wire [6:0] offset_high;
 
-            always @(*) begin
-                offset_low  = 7'd0;
-                offset_high = 7'd0;
-                if (layer != 2)
+            if (layer == 2) begin : key_layer
+                assign offset_low  = 7'd0;
+                assign offset_high = 7'd0;
+            end else begin : side_layer
+                reg [6:0] low;
+                reg [6:0] high;
+                integer   entry;
+
+                always @(*) begin
+                    low  = 7'd0;
+                    high = 7'd0;
                     for (entry = 0; entry < 16; entry = entry + 1) begin
-                        offset_low  = offset_low  | ({7{template_number[3:0] == entry[3:0]}} & OFFSETS[32*entry +: 7]);
-                        offset_high = offset_high | ({7{template_number[3:0] == entry[3:0]}} & OFFSETS[32*(entry+16) +: 7]);
+                        low  = low  | ({7{template_number[3:0] == entry[3:0]}} & OFFSETS[32*entry +: 7]);
+                        high = high | ({7{template_number[3:0] == entry[3:0]}} & OFFSETS[32*(entry+16) +: 7]);
                     end
+                end
+
+                assign offset_low  = low;
+                assign offset_high = high;
             end
 
             (* keep *) wire [6:0] offset_low_kept  = offset_low;

@@ -39,7 +39,7 @@ localparam [PAIRS*64-1:0] PAIR_LAYERS = {32'd5, 32'd4, 32'd3, 32'd1, 32'd6, 32'd
 // take minutes.
 
 // Centres sign-extended to 32 bits, template t layer L in field 8t+L
-function [NUM_TEMPLATES*8*32-1:0] centre_table;
+function [NUM_TEMPLATES*8*32-1:0] centre_table;  /* verilator coverage_off */
     input integer templates;
     integer field;
     reg [7:0] code;
@@ -49,13 +49,13 @@ function [NUM_TEMPLATES*8*32-1:0] centre_table;
             centre_table[32*field +: 32] = {{24{code[7]}}, code};
         end
     end
-endfunction
+endfunction  /* verilator coverage_on */
 
 localparam [NUM_TEMPLATES*8*32-1:0] CENTRE_TABLE = centre_table(NUM_TEMPLATES);
 
 // The key layer must sit at the key in every template, and both GEM layers
 // at one centre, because the array adds them outside the template sums.
-function integer table_fits;
+function integer table_fits;  /* verilator coverage_off */
     input integer templates;
     integer t;
     begin
@@ -65,7 +65,7 @@ function integer table_fits;
                 || CENTRE_TABLE[32*(8*t+6) +: 32] != CENTRE_TABLE[32*(8*t+7) +: 32])
                 table_fits = 0;
     end
-endfunction
+endfunction  /* verilator coverage_on */
 
 generate
     if (table_fits(NUM_TEMPLATES) == 0) begin : unsupported
@@ -75,7 +75,7 @@ endgenerate
 
 // Per layer: lowest centre, highest centre, first window index. The windows
 // of a layer run from its lowest centre to 42 past its highest.
-function [LAYERS*96-1:0] layer_table;
+function [LAYERS*96-1:0] layer_table;  /* verilator coverage_off */
     input integer layers;
     integer layer;
     integer t;
@@ -99,14 +99,14 @@ function [LAYERS*96-1:0] layer_table;
             base = base + high - low + COLUMNS;
         end
     end
-endfunction
+endfunction  /* verilator coverage_on */
 
 // Per pair and template: group head, then for a head the lowest and
 // highest centre of its first layer over the group and its first sum index.
 // The top field holds the number of sums. Templates with one offset between
 // the two layers of a pair form a group and share one row of pair sums. The
 // head of a group is its lowest template number.
-function [PAIRS*NUM_TEMPLATES*128+31:0] pair_table;
+function [PAIRS*NUM_TEMPLATES*128+31:0] pair_table;  /* verilator coverage_off */
     input integer pairs;
     integer pair;
     integer first_layer;
@@ -153,7 +153,7 @@ function [PAIRS*NUM_TEMPLATES*128+31:0] pair_table;
         end
         pair_table[128*PAIRS*NUM_TEMPLATES +: 32] = base;
     end
-endfunction
+endfunction  /* verilator coverage_on */
 
 function [1:0] popcount3;
     input [2:0] bits;
@@ -176,7 +176,7 @@ localparam [PAIRS*NUM_TEMPLATES*128+31:0]  PAIR_TABLE = pair_table(PAIRS);
 
 // Per template: window index of column 0 in each layer, then pair sum index
 // of column 0 in each pair.
-function [NUM_TEMPLATES*12*32-1:0] start_table;
+function [NUM_TEMPLATES*12*32-1:0] start_table;  /* verilator coverage_off */
     input integer templates;
     integer t;
     integer layer;
@@ -199,7 +199,7 @@ function [NUM_TEMPLATES*12*32-1:0] start_table;
             end
         end
     end
-endfunction
+endfunction  /* verilator coverage_on */
 
 localparam [NUM_TEMPLATES*12*32-1:0]      START_TABLE = start_table(NUM_TEMPLATES);
 

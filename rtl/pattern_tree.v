@@ -15,7 +15,7 @@ localparam integer RANK_BITS = 10;
 localparam integer ENTRY_BITS = RANK_BITS + 5;      // rank and template number
 
 // Entry count and first node of each level
-function [8*64-1:0] level_table;
+function [8*64-1:0] level_table;  /* verilator coverage_off */
     input integer templates;
     integer level;
     integer size;
@@ -30,9 +30,9 @@ function [8*64-1:0] level_table;
             size = (size + 1) / 2;
         end
     end
-endfunction
+endfunction  /* verilator coverage_on */
 
-function integer tree_levels;
+function integer tree_levels;  /* verilator coverage_off */
     input integer templates;
     integer size;
     begin
@@ -40,7 +40,7 @@ function integer tree_levels;
         for (size = templates; size > 1; size = (size + 1) / 2)
             tree_levels = tree_levels + 1;
     end
-endfunction
+endfunction  /* verilator coverage_on */
 
 localparam [8*64-1:0] LEVEL_TABLE = level_table(TEMPLATES);
 localparam integer    LEVELS = tree_levels(TEMPLATES);

@@ -143,6 +143,17 @@ if selected flow.carry_chains; then
     fi
 fi
 
+# FOUR-STATE RESET
+if selected fourstate.reset; then
+    mkdir -p "$BUILD/fourstate"
+    if missing=$(require iverilog vvp); then
+        run_case fourstate.reset 900 "$BUILD/fourstate/case.log" bash -c \
+            "FOUR_STATE_OUT='$BUILD/fourstate' '$ROOT/tools/release_four_state_reset.sh' && cat '$BUILD/fourstate/run.txt'"
+    else
+        result FAIL fourstate.reset "$missing"
+    fi
+fi
+
 # TOP LEVEL
 # Cases run three at a time from the repository root, where the design reads
 # its table images, and are reported in list order.

@@ -32,7 +32,8 @@ case ${1:-} in
 
     cd "$ROOT"
     ulimit -v 14000000
-    timeout 1800 verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style \
+    # TOP_VERILATOR_FLAGS adds options, for example line coverage.
+    timeout 1800 verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style ${TOP_VERILATOR_FLAGS:-} \
         --top-module tb_top -Mdir "$DIRECTORY/obj" -I"$RTL" -Irtl/generated -y sim/ecp5 \
         -CFLAGS "-O2 -std=c++17 -I$ROOT/tests/common -I$ROOT/model" -o "$DIRECTORY/tb_top" \
         tests/top/tb_top.sv $SOURCES \
