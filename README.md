@@ -26,7 +26,7 @@ records, the documents and the timing summary, not the design.
 | LUT and block RAM budget | open | 67,475 logic cells (80.7%) with the GEM half of the array removed, against 64,000 LUTs budgeted, 70 of 208 block RAMs |
 | GEM receive, latency ring and event buffer, Ethernet, monitors | not built | ports kept at the top, driven idle |
 | Efficiency and fake rate from the model | met | `runs/model_study` |
-| Release checks (coverage, gate-level smoke test, four-state run, full-length rates) | not built | `make release` fails on each |
+| Release checks (coverage, gate-level smoke test, four-state run, full-length rates) | partly built | four-state run passes and runs in CI, line coverage 92.6% of `rtl/` on commit 926039d (`tools/release_coverage.sh`), gate-level smoke test and full-length rates not built |
 
 ## Build and test
 
@@ -156,11 +156,14 @@ Each item has its reason. The CI run lists the known test failures by name
     fits, so the default table is slightly asymmetric.
 15. **The JTAG instruction codes** ER1 0x32 and ER2 0x38 are assumed and not
     checked against vendor data.
-16. **Release checks are not built:** line coverage, the gate-level smoke
-    test, the four-state Icarus run and the full-length rate runs. `make
-    release` fails on each of them. The carry chain clean-up is proved on
-    small cases (tests/flow) and checked chain by chain on random inputs,
-    but the cleaned whole-design netlist has not been simulated.
+16. **Two release checks are not built:** the gate-level smoke test and the
+    full-length rate runs, and `make release` fails on each. The carry chain
+    clean-up is proved on small cases (tests/flow) and checked chain by
+    chain on random inputs, but the cleaned whole-design netlist has not
+    been simulated. Line coverage (92.6%) leaves out the traffic case, which
+    fails and so writes no coverage. The JTAG bridge's scan side (58% of
+    its lines) is never driven by the testbench, which reaches the register
+    bus from the clk120 side.
 17. **The pattern array misses 160 MHz out of context.** Attempt 5 reached
     134.2 MHz on its best seed (`runs/ooc_pattern_array`). Every critical
     path carries a position's sums to keys up to 14 positions away over 3 to
