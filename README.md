@@ -12,8 +12,9 @@ The specification is in `doc/` (start with `doc/index.rst`). The pin plan is
 ## Status
 
 Test figures come from commit 5d8c55c, synthesis and the full-size place and
-route from commit 0285e94 (`runs/full_pnr`). Later commits change the
-records, the documents and the timing summary, not the design.
+route from commits 0285e94 and ea796cb (`runs/full_pnr`), line coverage from
+commit 926039d. Commit 926039d changed the lookup's key layer offset for
+simulation only, and later commits change records and documents.
 
 | Target | State | Figure and record |
 |---|---|---|
@@ -21,7 +22,7 @@ records, the documents and the timing summary, not the design.
 | Trigger path at full width, lanes to output pins, bit-exact with the model | met in simulation | tests/top traffic, drift and phase cases, crossing by crossing against the model |
 | Latency of at most 12 crossings, the same after every reset | met in simulation, without pad delays | worst 280.7 ns at the pins over four lane phases, identical after a second power-on and after a machine-clock loss |
 | Lane retrain within 1,000 crossings | met in simulation | 725 crossings for one lane after a link loss, 863 for a board of eight lanes, 188 after a side reset (item 3 gives the case not tested) |
-| 120 MHz on every clock, hold too, on the committed seed and one of three others | open | routed and packed on two seeds: clk120 102.0 and 97.9 MHz, every other clock, hold and every crossing bound pass (`runs/full_pnr`) |
+| 120 MHz on every clock, hold too, on the committed seed and one of three others | open | routed and packed: clk120 112.5 MHz on commit ea796cb (seed 1), 102.0, 97.9 and 97.4 MHz on commit 0285e94; every other clock, hold and every crossing bound pass (`runs/full_pnr`) |
 | Units timed alone 160 MHz out of context | open | lanes 161-184 MHz (`runs/ooc_lanes`), pattern array 134.2 MHz best seed (`runs/ooc_pattern_array`), selection and lookup 130.1 and 143.1 MHz on two seeds after commit 0285e94 (`runs/ooc_select`, run 28) |
 | LUT and block RAM budget | open | 67,475 logic cells (80.7%) with the GEM half of the array removed, against 64,000 LUTs budgeted, 70 of 208 block RAMs |
 | GEM receive, latency ring and event buffer, Ethernet, monitors | not built | ports kept at the top, driven idle |
@@ -84,11 +85,13 @@ are those of the machine image; the rest comes from Debian packages.
 Each item has its reason. The CI run lists the known test failures by name
 (`tests/known_failures.txt`) and still fails on any other failure.
 
-1. **Timing is not met.** The routed design reaches 102.0 and 97.9 MHz on
-   clk120 against 120 MHz (commit 0285e94, seeds 1 and 2). The worst paths
-   are the register bus (seed 1) and the ghost cycle of candidate selection
-   (seed 2). About 13,000 endpoints lie within 2.3 ns of the limit, so no
-   single fix closes it. Candidate selection and lookup have since been remapped
+1. **Timing is not met.** The routed design reaches 112.5 MHz on clk120
+   against 120 MHz (commit ea796cb, seed 1), and 102.0, 97.9 and 97.4 MHz
+   on three seeds of commit 0285e94. On ea796cb the worst path is the
+   register bus (item 9) and the slack histogram starts at -0.57 ns. On
+   0285e94 the worst paths were the register bus and the ghost cycle of
+   candidate selection, with about 13,000 endpoints within 2.3 ns of the
+   limit. Candidate selection and lookup have since been remapped
    and reach 130.1 and 143.1 MHz out of context (`runs/ooc_select`, run
    28), limited by the route of the table address to the block RAMs and by
    the compare cycle. The whole design has not been routed with them yet.

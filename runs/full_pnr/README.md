@@ -11,6 +11,10 @@ pattern array in all of these runs.
 
 ## Result
 
+The design of commit ea796cb, with the remapped candidate selection and
+lookup, routes seed 1 at 112.5 MHz on clk120 and packs to a bitstream. Its
+worst path is the register bus (below).
+
 The design of commit 0285e94 places, routes and packs to a bitstream on two
 seeds. clk120 reaches 102.0 MHz on seed 1 and 97.9 MHz on seed 2 against
 120.25 MHz. On both, every other clock passes, nextpnr reports no hold
@@ -24,8 +28,10 @@ violation, and every clock crossing is within its bound.
 | 2775d3f | | 3 (by hand) | router2 | 65.6 MHz | stopped, overuse rose from 10,297 to 17,418 wires | |
 | 0285e94 | 67,475 (80.7%) | 2 (script) | router1 | 76.8 MHz | **97.9 MHz** | 520 s / 3,663 s |
 | 0285e94 | | 1 (script) | router1 | 76.1 MHz | **102.0 MHz** | 492 s / 6,352 s |
-| 0285e94 | | 4 (by hand) | router1 | 80.7 MHz | still routing at this record, 117,858 arcs left after 1,913 s | |
+| 0285e94 | | 4 (by hand) | router1 | 80.7 MHz | 97.4 MHz | 518 s / 6,432 s |
 | 0285e94 | | 3 (by hand) | router2 | | stopped, overuse rose from 4,839 to 7,442 wires | |
+| ea796cb | 65,942 (78.8%) | 1 (script) | router1 | 75.4 MHz | **112.5 MHz** | 820 s / 2,186 s |
+| ea796cb | | 2, 3 (script) | router1 | 68.3, 74.0 MHz | still routing at this record | |
 
 Between the first and second run the pattern array left the key layer out of
 its template sums and the whole-design flow began dropping unused carry
@@ -74,6 +80,20 @@ bitstream of this seed packs with `ecppack --compress` (1,460,280 bytes).
 
 ## Critical paths
 
+On commit ea796cb, seed 1, the worst clk120 path is the register bus,
+8.89 ns from `bus_addr` through the address decode of the lane unit and the
+table window to the snapshot handshake of the left lane bridge. Its slack
+histogram starts at -0.57 ns, so the bus is the only path group known to
+miss 120 MHz on this seed:
+
+```
+clk-to-q   0.40   0.40
+routing    2.66   3.06  bus_addr[1]
+routing    0.86   4.10  unit_addr[1]
+routing    1.17   8.89  lanes.left_bridge.snapshot_ack_meta ... (clock enable)
+Info: [  -573,   3588) |**********************************+
+```
+
 On commit 0285e94, seed 1, the worst clk120 path is the register bus again,
 9.81 ns from `bus_addr` through the address decode of the register file and
 the lane unit to the clock enable of a slot marker in the left slot buffer.
@@ -110,27 +130,28 @@ Info: [  6556,  10783) |**************+
 
 ## Placement
 
-`placement_0285e94_seed2.png` is the routed placement of commit 0285e94,
-seed 2, drawn by `tools/placement_png.py` (one pixel per tile, the top of the
-die at the top). The lane receivers (green) sit along the top rows between
-the LVDS banks of the left and right edges, the triad decoder and image
-(blue) and the lookup tables (orange) at the upper left, the pattern array
-(red) fills the lower two thirds, and candidate selection (yellow) lies
-inside it.
+`placement_ea796cb_seed1.png` and `placement_0285e94_seed2.png` are the
+routed placements of the two commits, drawn by `tools/placement_png.py` (one
+pixel per tile, the top of the die at the top). The lane receivers sit along
+the top rows between the LVDS banks of the left and right edges, the triad
+decoder and image and the lookup tables at the upper left, the pattern array
+fills the lower two thirds, and candidate selection lies inside it. The tool
+gives colours in the order of cell count, so selection and the image swap
+colours between the two pictures.
 
-| Unit | Cells (logic and flip-flops) | Colour |
-|---|---|---|
-| `patterns` | 55,193 | red |
-| `lanes` | 16,386 | green |
-| `selection` | 10,866 | yellow |
-| `image_builder` | 9,425 | blue |
-| `tables` | 7,884 | orange |
+| Unit | Cells, 0285e94 | Colour | Cells, ea796cb | Colour |
+|---|---|---|---|---|
+| `patterns` | 55,193 | red | 55,194 | red |
+| `lanes` | 16,386 | green | 16,451 | green |
+| `selection` | 10,866 | yellow | 9,219 | blue |
+| `image_builder` | 9,425 | blue | 9,401 | yellow |
+| `tables` | 7,884 | orange | 7,945 | orange |
 
 ## Not met and not checked
 
 - clk120 misses 120 MHz on every routed seed. The best is 97.9 MHz.
-- Seeds 1 and 2 of commit 0285e94 and seed 2 of commit 2775d3f routed,
-  none of them at 120 MHz, so the release rule (the committed seed and one
+- Seed 1 of commit ea796cb, seeds 1, 2 and 4 of commit 0285e94 and seed 2
+  of commit 2775d3f routed, none of them at 120 MHz, so the release rule (the committed seed and one
   of three others) is not met. Router1 took 56 to 106 minutes per routed
   seed at 80 to 87% fill, and router2 diverged on both commits where it was
   tried.
