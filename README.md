@@ -22,7 +22,7 @@ simulation only, and later commits change records and documents.
 | Trigger path at full width, lanes to output pins, bit-exact with the model | met in simulation | tests/top traffic, drift and phase cases, crossing by crossing against the model |
 | Latency of at most 12 crossings, the same after every reset | met in simulation, without pad delays | worst 280.7 ns at the pins over four lane phases, identical after a second power-on and after a machine-clock loss |
 | Lane retrain within 1,000 crossings | met in simulation | 725 crossings for one lane after a link loss, 863 for a board of eight lanes, 188 after a side reset (item 3 gives the case not tested) |
-| 120 MHz on every clock, hold too, on the committed seed and one of three others | open | routed and packed: clk120 112.5 MHz on commit ea796cb (seed 1), 102.0, 97.9 and 97.4 MHz on commit 0285e94; every other clock, hold and every crossing bound pass (`runs/full_pnr`) |
+| 120 MHz on every clock, hold too, on the committed seed and one of three others | open | routed and packed: clk120 112.5 and 100.9 MHz on commit ea796cb (seeds 1 and 2), 102.0, 97.9 and 97.4 MHz on commit 0285e94; every other clock, hold and every crossing bound pass (`runs/full_pnr`) |
 | Units timed alone 160 MHz out of context | open | lanes 161-184 MHz (`runs/ooc_lanes`), pattern array 134.2 MHz best seed (`runs/ooc_pattern_array`), selection and lookup 130.1 and 143.1 MHz on two seeds after commit 0285e94 (`runs/ooc_select`, run 28) |
 | LUT and block RAM budget | open | 67,475 logic cells (80.7%) with the GEM half of the array removed, against 64,000 LUTs budgeted, 70 of 208 block RAMs |
 | GEM receive, latency ring and event buffer, Ethernet, monitors | not built | ports kept at the top, driven idle |
@@ -38,13 +38,13 @@ make ci
 ```
 
 `.ci/run` installs the Debian packages the flow uses (`tools/install_deps.sh`)
-and calls it. From a clean clone of commit 7a9a2a3 with an empty HOME, on a
-machine busy with four place-and-route runs, it took 23 minutes and ended
-`ci: 103 passed, 0 failed`, with the one known failure listed below. It
+and calls it. From a clean clone of commit 2ef8c71 with an empty HOME, on a
+machine busy with four place-and-route runs, it took 26 minutes and ended
+`ci: 104 passed, 0 failed`, with the one known failure listed below. It
 runs, in order: a check that every tool is present, a parse of every
 specification document, a Verilator lint of the whole design, the model's
-unit tests, the testbenches and the proof of the carry chain clean-up
-(`tests/run_tests.sh`), synthesis of the whole design with yosys, the carry
+unit tests, the testbenches, the four-state reset run and the proof of the
+carry chain clean-up (`tests/run_tests.sh`), synthesis of the whole design with yosys, the carry
 chain clean-up and nextpnr packing for the device, the constraint checks,
 and the planted bugs. It ends with one line `ci: N passed, N failed`.
 
@@ -85,10 +85,12 @@ are those of the machine image; the rest comes from Debian packages.
 Each item has its reason. The CI run lists the known test failures by name
 (`tests/known_failures.txt`) and still fails on any other failure.
 
-1. **Timing is not met.** The routed design reaches 112.5 MHz on clk120
-   against 120 MHz (commit ea796cb, seed 1), and 102.0, 97.9 and 97.4 MHz
-   on three seeds of commit 0285e94. On ea796cb the worst path is the
-   register bus (item 9) and the slack histogram starts at -0.57 ns. On
+1. **Timing is not met.** The routed design reaches 112.5 and 100.9 MHz on
+   clk120 against 120 MHz (commit ea796cb, seeds 1 and 2), and 102.0, 97.9
+   and 97.4 MHz on three seeds of commit 0285e94. On ea796cb seed 1 the
+   worst path is the register bus (item 9) and the slack histogram starts
+   at -0.57 ns, and on seed 2 it is the merge of the slice winners in
+   candidate selection (9.91 ns, with a 3.81 ns route). On
    0285e94 the worst paths were the register bus and the ghost cycle of
    candidate selection, with about 13,000 endpoints within 2.3 ns of the
    limit. Candidate selection and lookup have since been remapped
@@ -133,17 +135,18 @@ Each item has its reason. The CI run lists the known test failures by name
    and the monitors. Their pins are idle, the PHY is held in reset, and the
    register bus is reached through the JTAG bridge. The review findings DR7,
    DR8, DR9 and R5 have no test.
-9. **The register bus crosses the die in one cycle.** On commit 2775d3f the
-   worst routed path ran from the bus owner flag through the lane unit to
-   the JTAG bridge (10.61 ns). A registered answer in `bus_mux` was tried.
-   It moved the host's writes by a cycle, and top.reset then saw output
-   data change on a `prim_clk` edge right after a write of 0x012 during the
-   crossing-offset calibration after a board reset, so the change was taken
-   out. Reading `primitive_out` gives the likely cause: its half-crossing
-   count restarts at every `prim_valid` instead of following
-   `crossing_phase`, so when a write of 0x012 moves `lanes_valid` within the
-   crossing, one output crossing on the pins is cut short. This is not
-   fixed and has no test of its own.
+9. **The register bus crosses the die in one cycle.** It is the worst
+   routed path on commit ea796cb (8.89 ns, seed 1) and on two other seeds.
+   A registered answer in `bus_mux` was tried twice. It moves the host's
+   accesses by a cycle, and top.reset then sees output data change on a
+   `prim_clk` edge (0 ps apart) in the crossing-offset calibration after a
+   board reset, so the change was taken out. `primitive_out` restarts its
+   half-crossing count at every `prim_valid` instead of following
+   `crossing_phase`, which cuts an output crossing short whenever the
+   crossing cadence moves. Holding the pins low until the first
+   `prim_valid` and ignoring the pins for four crossings after each write
+   of 0x012 did not remove the error, so its cause is not found. Neither
+   change is committed.
 10. **Lane I/O cells are not timed.** nextpnr refuses DELAYF out of context,
     so `runs/ooc_lanes` times the lane fabric with stand-ins, and the full
     run does not time DELAYF and IDDRX2F against the eye. The IDDRX2F bit

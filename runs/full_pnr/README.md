@@ -31,7 +31,8 @@ violation, and every clock crossing is within its bound.
 | 0285e94 | | 4 (by hand) | router1 | 80.7 MHz | 97.4 MHz | 518 s / 6,432 s |
 | 0285e94 | | 3 (by hand) | router2 | | stopped, overuse rose from 4,839 to 7,442 wires | |
 | ea796cb | 65,942 (78.8%) | 1 (script) | router1 | 75.4 MHz | **112.5 MHz** | 820 s / 2,186 s |
-| ea796cb | | 2, 3 (script) | router1 | 68.3, 74.0 MHz | still routing at this record | |
+| ea796cb | | 2 (script) | router1 | 68.3 MHz | 100.9 MHz | 559 s / 3,235 s |
+| ea796cb | | 3 (script) | router1 | 74.0 MHz | still routing at this record | |
 
 Between the first and second run the pattern array left the key layer out of
 its template sums and the whole-design flow began dropping unused carry
@@ -93,6 +94,10 @@ routing    0.86   4.10  unit_addr[1]
 routing    1.17   8.89  lanes.left_bridge.snapshot_ack_meta ... (clock enable)
 Info: [  -573,   3588) |**********************************+
 ```
+
+On seed 2 of the same commit the worst path is the merge of the slice
+winners in candidate selection, 9.91 ns from `ahead_held` to `winner_found`
+with one route of 3.81 ns.
 
 On commit 0285e94, seed 1, the worst clk120 path is the register bus again,
 9.81 ns from `bus_addr` through the address decode of the register file and
