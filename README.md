@@ -11,10 +11,11 @@ The specification is in `doc/` (start with `doc/index.rst`). The pin plan is
 
 ## Status
 
-Test figures come from commit 5d8c55c, synthesis and the full-size place and
-route from commits 0285e94 and ea796cb (`runs/full_pnr`), line coverage from
-commit 926039d. Commit 926039d changed the lookup's key layer offset for
-simulation only, and later commits change records and documents.
+Test figures come from commit 2ef8c71 (the same as on commit 5d8c55c),
+synthesis and the full-size place and route from commits 0285e94 and
+ea796cb (`runs/full_pnr`), and line coverage from commit 926039d. Commit
+926039d changed the lookup's key layer offset for simulation only, and later
+commits change records and documents.
 
 | Target | State | Figure and record |
 |---|---|---|
@@ -22,7 +23,7 @@ simulation only, and later commits change records and documents.
 | Trigger path at full width, lanes to output pins, bit-exact with the model | met in simulation | tests/top traffic, drift and phase cases, crossing by crossing against the model |
 | Latency of at most 12 crossings, the same after every reset | met in simulation, without pad delays | worst 280.7 ns at the pins over four lane phases, identical after a second power-on and after a machine-clock loss |
 | Lane retrain within 1,000 crossings | met in simulation | 725 crossings for one lane after a link loss, 863 for a board of eight lanes, 188 after a side reset (item 3 gives the case not tested) |
-| 120 MHz on every clock, hold too, on the committed seed and one of three others | open | routed and packed: clk120 112.5 and 100.9 MHz on commit ea796cb (seeds 1 and 2), 102.0, 97.9 and 97.4 MHz on commit 0285e94; every other clock, hold and every crossing bound pass (`runs/full_pnr`) |
+| 120 MHz on every clock, hold too, on the committed seed and one of three others | open | routed, and the best seed of each commit packed to a bitstream: clk120 112.5 and 100.9 MHz on commit ea796cb (seeds 1 and 2), 102.0, 97.9 and 97.4 MHz on commit 0285e94; every other clock, hold and every crossing bound pass (`runs/full_pnr`) |
 | Units timed alone 160 MHz out of context | open | lanes 161-184 MHz (`runs/ooc_lanes`), pattern array 134.2 MHz best seed (`runs/ooc_pattern_array`), selection and lookup 130.1 and 143.1 MHz on two seeds after commit 0285e94 (`runs/ooc_select`, run 28) |
 | LUT and block RAM budget | open | 67,475 logic cells (80.7%) with the GEM half of the array removed, against 64,000 LUTs budgeted, 70 of 208 block RAMs |
 | GEM receive, latency ring and event buffer, Ethernet, monitors | not built | ports kept at the top, driven idle |
