@@ -32,7 +32,7 @@ violation, and every clock crossing is within its bound.
 | 0285e94 | | 3 (by hand) | router2 | | stopped, overuse rose from 4,839 to 7,442 wires | |
 | ea796cb | 65,942 (78.8%) | 1 (script) | router1 | 75.4 MHz | **112.5 MHz** | 820 s / 2,186 s |
 | ea796cb | | 2 (script) | router1 | 68.3 MHz | 100.9 MHz | 559 s / 3,235 s |
-| ea796cb | | 3 (script) | router1 | 74.0 MHz | still routing at this record | |
+| ea796cb | | 3 (script) | router1 | 74.0 MHz | stopped with 21,325 arcs left after 3,892 s | |
 
 Between the first and second run the pattern array left the key layer out of
 its template sums and the whole-design flow began dropping unused carry
