@@ -49,10 +49,12 @@ localparam integer    NODES = LEVEL_TABLE[64*LEVELS+32 +: 32] + 1;
 genvar template_number, level, index;
 
 // The register after level 2 and the caller's output register give the same
-// latency for 3 to 32 templates. Any other count stops elaboration here.
+// latency for 5 to 32 templates. With four or fewer the last level would be
+// the registered one, a cycle apart from the key layer totals beside it, so
+// any other count stops elaboration here.
 generate
-    if (TEMPLATES < 3 || TEMPLATES > 32) begin : unsupported
-        pattern_tree_needs_3_to_32_templates error ();
+    if (TEMPLATES < 5 || TEMPLATES > 32) begin : unsupported
+        pattern_tree_needs_5_to_32_templates error ();
     end
 endgenerate
 
