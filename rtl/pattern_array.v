@@ -29,7 +29,7 @@ localparam integer WIDTH = STRIPS + 2 * TEMPLATE_REACH;   // padded layer
 localparam integer PART_BITS = 10;                         // rank without the key layer
 localparam integer SUM_BITS = 6;
 
-// Layers of each pair, first layer in the low byte. Layer 6 stands for the
+// Layers of each pair, first layer in the low word. Layer 6 stands for the
 // sum of both GEM layers. This pairing needs the fewest shared sums.
 localparam [PAIRS*64-1:0] PAIR_LAYERS = {32'd5, 32'd4, 32'd3, 32'd1, 32'd6, 32'd0};
 
@@ -62,7 +62,7 @@ function integer table_fits;  /* verilator coverage_off */
         table_fits = 1;
         for (t = 0; t < templates; t = t + 1)
             if (CENTRE_TABLE[32*(8*t+KEY_LAYER) +: 32] != 0
-                || CENTRE_TABLE[32*(8*t+6) +: 32] != CENTRE_TABLE[32*(8*t+7) +: 32])
+                || CENTRE_TABLE[32*(8*t+GEM_LAYER) +: 32] != CENTRE_TABLE[32*(8*t+GEM_LAYER+1) +: 32])
                 table_fits = 0;
     end
 endfunction  /* verilator coverage_on */
