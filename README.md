@@ -39,10 +39,10 @@ make ci
 ```
 
 `.ci/run` installs the Debian packages the flow uses (`tools/install_deps.sh`)
-and calls it. From a clean clone of commit 85419a6 with an empty HOME, on an
-otherwise idle machine, it took 25 minutes and ended `ci: 104 passed, 0
+and calls it. From a clean clone of commit 44741b4 with an empty HOME, on an
+otherwise idle machine, it took 24 minutes and ended `ci: 104 passed, 0
 failed`, with the one known failure listed below. That is over the 20
-minutes aimed at: the testbenches take 10 minutes, synthesis 8 and the
+minutes aimed at: the testbenches take 11 minutes, synthesis 8 and the
 planted bugs 5. It
 runs, in order: a check that every tool is present, a parse of every
 specification document, a Verilator lint of the whole design, the model's
