@@ -760,10 +760,20 @@ then keeps these rules, so the pins only ever show whole crossings:
   starts an output crossing.
 
 A primitive is therefore either sent at the fixed latency or not at all, and
-a single move of the cadence loses at most one crossing. A move to an earlier
-read phase loses the skipped crossing. A move to a later one loses the first
-crossing at the new phase, whose ``prim_valid`` comes inside the empty output
-crossing that follows the last one at the old phase.
+a single move of the cadence leaves at most one crossing without output. A
+move to an earlier read phase loses the skipped crossing. A move to a later
+one loses the first crossing at the new phase, whose ``prim_valid`` comes
+inside the empty output crossing that follows the last one at the old phase.
+
+The skipped crossing also changes what the next crossings send. Its hits are
+still held in their images, and because it sent nothing, none of its tracks
+is dead there. The next crossing therefore sends them one crossing late, in
+places its own tracks would have had. A crossing that sends two tracks this
+way fills both places of their slice in the crossing after, where they are
+removed only at the merge, so a new track at a higher key in that slice is not
+sent then and can in turn be sent a crossing late (see "Ghost cancel and
+selection"). The crossings after a skip are therefore not those that a path
+scoring every crossing would send.
 
 ==============================  ===  =====  ===========================================================
 Port                            Dir  Width  Meaning

@@ -499,4 +499,10 @@ CrossingOutput TriggerModel::step(const CrossingInput& input)
     return output;
 }
 
+void TriggerModel::skip(const CrossingInput& input)
+{
+    CathodeHits decoded = decoder_.step(input.lane_words, input.lane_used);
+    stretcher_.step(decoded, stretch_);
+}
+
 }  // namespace tmb

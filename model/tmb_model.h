@@ -217,6 +217,10 @@ public:
     void reset();
     CrossingOutput step(const CrossingInput& input);
 
+    // A crossing read but not scored. The triad decoder and the hit stretch
+    // step, and the selection keeps the crossing before as the previous one.
+    void skip(const CrossingInput& input);
+
     void set_weights(uint32_t value) { weights_ = value; }
     void set_threshold(unsigned value) { threshold_ = value & 0xF; }
     void set_stretch(unsigned value) { stretch_ = value & 0x7; }
@@ -229,6 +233,11 @@ public:
     const Selector& selector() const { return selector_; }
     const LookupTables& tables() const { return tables_; }
     const GemMap& gem_map() const { return gem_map_; }
+    void copy_tables(const TriggerModel& other)
+    {
+        tables_ = other.tables_;
+        gem_map_ = other.gem_map_;
+    }
 
 private:
     uint32_t weights_ = 0x11111111;

@@ -139,6 +139,48 @@ TEST(late_layer_does_not_fire_twice)
     }
 }
 
+TEST(skipped_crossing_track_sent_by_next)
+{
+    // A crossing that is skipped sends nothing and makes no key dead, so its
+    // track, still held in the next image, fires one crossing late. The GEM
+    // layers are left out because they are not held.
+    EventGenerator generator(5, quiet_config());
+    std::vector<CrossingInput> inputs;
+    for (int crossing = 0; crossing < 3; ++crossing)
+        inputs.push_back(EventGenerator::crossing_input(generator.next()));
+    generator.add_track(40.5, 0.0);
+    for (int crossing = 0; crossing < 8; ++crossing)
+        inputs.push_back(EventGenerator::crossing_input(generator.next()));
+    for (CrossingInput& input : inputs)
+        input.gem_used = false;
+
+    TriggerModel scored;
+    std::vector<CrossingOutput> outputs;
+    int fired = -1;
+    for (size_t i = 0; i < inputs.size(); ++i) {
+        outputs.push_back(scored.step(inputs[i]));
+        if (fired < 0 && outputs.back().primitive[0])
+            fired = static_cast<int>(i);
+    }
+    EXPECT(fired > 0 && fired + 1 < static_cast<int>(inputs.size()));
+    if (fired <= 0 || fired + 1 >= static_cast<int>(inputs.size()))
+        return;
+    EXPECT_EQ(outputs[fired + 1].primitive[0], 0u);
+
+    TriggerModel skipping;
+    for (int i = 0; i <= fired + 1; ++i) {
+        if (i == fired) {
+            skipping.skip(inputs[i]);
+            continue;
+        }
+        CrossingOutput out = skipping.step(inputs[i]);
+        if (i < fired)
+            EXPECT_EQ(out.primitive[0], outputs[i].primitive[0]);
+        else
+            EXPECT_EQ(out.primitive[0], outputs[fired].primitive[0]);
+    }
+}
+
 TEST(model_reset_restores_registers)
 {
     TriggerModel model;

@@ -60,6 +60,7 @@ struct SentCrossing {
 struct Expected {
     double lanes_valid_ps = 0;
     std::array<uint32_t, 2> primitive{};
+    std::array<uint32_t, 2> scored{};   // same, had every skipped crossing been scored
     bool compared = false;
     bool presented = true;              // false for a crossing a read move left without lanes_valid
     std::vector<uint32_t> candidates;   // kept only once a read move is expected
@@ -303,12 +304,25 @@ public:
         model_.set_weights(settings_.weights);
         model_.set_threshold(settings_.threshold);
         model_.set_stretch(settings_.stretch);
-        tmb::CrossingOutput output = model_.step(input);
         Expected e;
         e.lanes_valid_ps = time_ps;
-        e.primitive = output.primitive;
         e.presented = presented;
-        if (!moves_.empty())
+        tmb::CrossingOutput output;
+        if (presented) {
+            output = model_.step(input);
+            e.primitive = output.primitive;
+        } else {
+            model_.skip(input);
+        }
+        e.scored = e.primitive;
+        if (scoring_all_) {
+            all_scored_.copy_tables(model_);
+            all_scored_.set_weights(settings_.weights);
+            all_scored_.set_threshold(settings_.threshold);
+            all_scored_.set_stretch(settings_.stretch);
+            e.scored = all_scored_.step(input).primitive;
+        }
+        if (!moves_.empty() && presented)
             e.candidates = candidates(output);
         expected_[n] = e;
         keep_near_move(n);
@@ -335,10 +349,16 @@ public:
     // A write of 0x012 moves lanes_valid by the given number of cycles,
     // negative for an earlier read. The crossing that follows the move is
     // found from the spacing, so a crossing that is never presented is
-    // still counted. The model steps through such a crossing with the
-    // words the boards sent, as if it had been presented.
+    // still counted. The model steps its triad decoder and hit stretch
+    // through such a crossing and does not score it, as the design does.
+    // A second model scores every crossing, to count the crossings lost
+    // against a path that had scored the skipped one.
     void expect_read_move(int cycles)
     {
+        if (!scoring_all_) {
+            all_scored_ = model_;
+            scoring_all_ = true;
+        }
         move_pending_ = true;
         moves_.push_back({cycles, -1, -1, false});
     }
@@ -392,9 +412,10 @@ public:
             around_move_[n] = found->second;
     }
 
-    // Each move may lose one crossing: one whose model primitives are not
-    // empty and none of which reached the pins in its own output crossing.
-    // Returns the number of moves judged.
+    // Each move may lose one crossing: one whose primitives, had every
+    // crossing been scored, are not empty and none of which reached the pins
+    // in its own output crossing. At most one crossing may go without an
+    // output crossing. Returns the number of moves judged.
     int judge_moves()
     {
         int judged = 0;
@@ -409,6 +430,7 @@ public:
             move.judged = true;
             ++judged;
             int lost = 0;
+            int unsent = 0;
             std::string text;
             for (int64_t n = move.last_old; n <= last; ++n) {
                 auto found = around_move_.find(n);
@@ -417,9 +439,11 @@ public:
                     continue;
                 }
                 const Expected& e = found->second;
-                bool wanted = e.primitive[0] != 0 || e.primitive[1] != 0;
+                bool wanted = e.scored[0] != 0 || e.scored[1] != 0;
                 bool seen = false;
-                for (uint32_t want : e.primitive)
+                if (!e.compared)
+                    ++unsent;
+                for (uint32_t want : e.scored)
                     for (uint32_t got : e.got)
                         if (want != 0 && e.compared && got == want)
                             seen = true;
@@ -434,6 +458,8 @@ public:
                          static_cast<long long>(move.last_old), text.c_str(), lost);
             checker.check(lost <= 1, "read moved by %d cycles after crossing %lld: %d crossings lost, at most one allowed",
                           move.cycles, static_cast<long long>(move.last_old), lost);
+            checker.check(unsent <= 1, "read moved by %d cycles after crossing %lld: %d crossings without output, at most one allowed",
+                          move.cycles, static_cast<long long>(move.last_old), unsent);
         }
         return judged;
     }
@@ -561,6 +587,9 @@ public:
                               static_cast<long long>(n), p, got[p], describe(got[p], e.primitive[p]).c_str());
             checker.check(got[0] == 0 || got[0] != got[1], "crossing %lld near a read move sends %08x twice",
                           static_cast<long long>(n), got[0]);
+            for (int p = 0; p < 2; ++p)
+                checker.check(got[p] == e.primitive[p], "crossing %lld near a read move, primitive %d: %08x, model %08x (%s)",
+                              static_cast<long long>(n), p, got[p], e.primitive[p], describe(got[p], e.primitive[p]).c_str());
         } else {
             for (int p = 0; p < 2; ++p)
                 checker.check(got[p] == e.primitive[p], "crossing %lld primitive %d: %08x, model %08x (%s)",
@@ -647,6 +676,7 @@ public:
             model_.reset();
             expected_.clear();
         }
+        scoring_all_ = false;
         if (!on) {
             for (auto& entry : expected_)
                 if (!entry.second.compared && !near_move(entry.first) &&
@@ -921,6 +951,8 @@ private:
     Random random_;
     tmb::EventGenerator generator_;
     tmb::TriggerModel model_;
+    tmb::TriggerModel all_scored_;      // scores the skipped crossings too
+    bool scoring_all_ = false;
 
     double global_phase_ps_ = 0;
     double drift_ps_ = 0;

@@ -23,7 +23,7 @@ says otherwise, test figures come from the CI run of commit 2af53d8.
 | Trigger path at full width, lanes to output pins, bit-exact with the model | met in simulation | tests/top traffic (edge tracks at thresholds 5 and 4), drift, phase and GEM cases, crossing by crossing against the model |
 | Every unit built at full size and tested at the top level | met in simulation | every top-level case passes but top.read_phase_earlier (item 7), GEM, monitors, resets, Ethernet access, errors, clocks at +-100 ppm and reset, readout and readout with pointer wraps among them |
 | Latency of at most 12 crossings at the pins, the same after every reset | met in simulation and in the derivation | 276.5 to 284.0 ns from the earliest triad bit over five lane phases, 284.0 at the top of the sawtooth (lane phase 273 of 960), without the 2.95 ns of buffers; bound 291.55 ns (11.66 crossings) in "Derivations" with device figures for the I/O cells; the sclk phase every restart takes is checked across its window (lane_sclk_phase, flow.sclk_window), on assumed clock-tree figures (item 19) |
-| A move of the slot read phase loses at most one crossing, and every primitive comes from its own crossing's image | open | every primitive around a move is a candidate of its own image and every later move loses one crossing; after an earlier move the skipped crossing's track is sent one crossing late, and top.read_phase_earlier counts 2 to 4 crossings lost (item 7) |
+| A move of the slot read phase loses at most one crossing, and every primitive comes from its own crossing's image | open | around every move the pins equal the model of the skip exactly, every primitive is a candidate of its own image and one crossing goes without output; counted against a path that had scored the skipped crossing, top.read_phase_earlier loses 2 to 4 crossings per earlier move (item 7) |
 | Every clock crossing synchronized and bounded in the routed delays | partly met | every synchronizer takes a register of its source clock and every other crossing register is a listed held-data capture (flow.synchronizers, item 18); the bounds of `flow/crossing_bounds.txt` have no routed seed of the complete design to check |
 | Lane retrain within 1,000 crossings | met in the cases tested, open in one derived case | 725 crossings for one lane, 863 for a board of eight lanes, 124 after a side reset and 950 after a side reset whose recorded taps fail (commit cbe2a4d); a side reset in the middle of a training derives to 1,008.7 (item 4) |
 | 120 MHz on every clock, hold too, on the committed seed and one of three others | open | the complete design of commit b092804 (82.0% of the logic cells) placed on four seeds at clk120 estimates of 60.2 to 75.3 MHz and did not route with router1 (`runs/full_pnr`), nor did commits e220c68 and e636c63; the last routed result is commit ea796cb, without the GEM half, Ethernet, event buffer and monitors, at 112.5 MHz |
@@ -161,20 +161,27 @@ and fails on any other failure.
    Crossings enter the trigger path at least three cycles apart, so after a
    write of 0x012 that moves the read phase earlier, or a machine-clock
    loss, the first crossing at the new phase is skipped: its words still go
-   through the triad decoder, but it is never scored and sends nothing.
-   After a move to a later phase, the first crossing's `prim_valid` comes
-   inside the empty output crossing that follows the old cadence and is not
-   sent. Either way one crossing's primitives are lost and the pins rest
-   for one or two cycles (top.cadence). Every primitive around a move is a
-   candidate of its own crossing's image, and the dead time is right at any
-   spacing. But the skipped crossing's sends are unknown, so a track that
-   it would have sent is sent by the next crossing, whose held hits still
-   carry it, and its dead time starts a crossing late. The testbench's
-   reference scores the skipped crossing, so top.read_phase_earlier counts
-   2 to 4 crossings as lost for each earlier move against the one allowed
-   (9 failures). No design of the path can score a crossing that comes two
-   cycles after the last, and which result the specification should give
-   after a skip is not decided.
+   through the triad decoder and the hit stretch, but it is never scored
+   and sends nothing. After a move to a later phase, the first crossing's
+   `prim_valid` comes inside the empty output crossing that follows the old
+   cadence and is not sent. Either way one crossing goes without output
+   and the pins rest for one or two cycles (top.cadence). Around every move
+   the pins equal the model of this behaviour exactly, in which the skipped
+   crossing is not scored and the crossing before it stays the previous
+   crossing of the one after, and every primitive is a candidate of its own
+   crossing's image. What fails is the count against a path that had
+   scored the skipped crossing. Its tracks are still held in the next
+   crossing's image and are not dead there, because it sent nothing, so
+   the next crossing sends them one crossing late. When that puts two sends
+   in one crossing, both take the two places of their slice in the crossing
+   after, where they are only removed at the merge, and a new track at a
+   higher key is not sent. This repeats while the tracks arrive at rising
+   keys, so top.read_phase_earlier counts 2 to 4 crossings lost for each
+   earlier move against the one allowed (9 failures). The pattern array
+   needs three cycles per crossing and cannot score a crossing that comes
+   two cycles after the last, and a selection that follows the rule of
+   "Ghost cancel and selection" cannot know the skipped crossing's sends,
+   so no design that keeps that rule meets this count on this input.
 8. **I/O cells are not timed and partly assumed.** nextpnr has no DELAYF or
    pad timing, so the lane eye, the GEM pins, RGMII and the primitive pins
    are budgeted in "Derivations" and not checked on the routed design. The
