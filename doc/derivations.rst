@@ -155,12 +155,12 @@ meet the sawtooth at the same four points of every sclk cycle and miss its
 top, which a finer sweep of lane phase finds at 284.0 ns (287.0 ns with the
 buffer delays). The bound is 4.6 ns higher for these reasons:
 
-* At the top the trained tap is about 95 (read at lane phase 263 of 960
-  with both edge clocks at zero phase, and not read again at 273 of 960),
-  so the word's last bit is sampled 1.58 ns after the end of the word,
-  against 3.18 ns in step 3. Its group ends three bit times later, against
-  a whole sclk cycle in step 4.
+* At the top the earliest lane's trained tap is 36 (printed by
+  top.phase_273_of_960), a delay of 0.90 ns against the 3.18 ns of step 3.
 * The models run at 40.079 MHz, which takes 0.44 ns off the clocked steps.
+* The remaining 1.8 ns lie in step 4, where the word's last bit and the
+  sample point take less than a whole sclk cycle at this phase. We have not
+  split them further.
 
 Lane skew and slot read
 -----------------------

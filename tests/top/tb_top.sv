@@ -853,8 +853,14 @@ module tb_top;
     task automatic case_phase(input int step, input int steps);
         real first_early;
         real first_late;
+        int  early_status;
+        int  late_status;
         tb_set_phase(step * crossing / steps);
         bring_up("power-on");
+        lane_read(32'h160 + EARLIEST, early_status);
+        lane_read(32'h160 + LATEST, late_status);
+        tb_note($sformatf("recorded taps: lane %0d %0d, lane %0d %0d", EARLIEST, early_status & 'h7F, LATEST,
+                          late_status & 'h7F));
         start_model();
         latency_tracks(last);
         wait_until(last);

@@ -135,7 +135,7 @@ of `prim_clk`, and every data change is checked against the 4.17 ns setup and
 | top.read_phase_earlier | every lane writing in one phase (skew narrowed to 2 ns), threshold 4, stretch 3, weights at reset, one straight six-layer track per crossing at keys 8, 15, 22, 29 and 36 in turn; with the lanes in phase 0 both slot read phases moved 2 to 1 four times (0x012 answered in each crossing phase) and 1 to 2 three times, with the lanes in phase 2 moved 2 to 0, 1 to 0, 2 to 1 and back, always with the same lane crossing offset; from the last crossing read at the old phase to the fifth after the first read at the new one every primitive at the pins equals the model, which steps the triad decoder and hit stretch through a skipped crossing without scoring it, and is a candidate of its own crossing's image, at most one crossing goes without output, and at most one crossing is lost against a second model that scores every crossing; the model compared exactly outside these crossings; latency one cycle shorter per read phase earlier | output framing, 0x012 in mid-crossing, dead time | fail, listed in `tests/known_failures.txt`: after every earlier move the skipped crossing's held track is sent by the next crossing and its sends then take both slice places of the crossing after, so 2 to 4 crossings are lost against the model that scores every crossing (9 failures); the other checks pass, and the exact comparison around the moves fails with 21 differences when the model scores the skipped crossing, and the count of crossings without output fails on every earlier move when `primitive_out` does not take the phase of a skipped crossing |
 | top.edge_start | three left lanes with a bit edge at tap 0 (5 ps after it, on it with 15 ps of jitter, 5 ps before it), their eyes and word offsets checked after power-on and after a training start, the training timed against its derived bound, then traffic and a track on each against the model | DR6 | pass |
 | top.jtag_reset | the JTAG TAP driven through the JTAGG model at 25 MHz: reads and writes of a register and a table word, TAP resets while a write and two reads are in flight, a reset cutting an ER1 scan, a long reset while idle; no bus access started and no scan shifted inside a reset, one bus access per ER1 update, latency unchanged | JTAG reset | pass |
-| top.phase_k_of_4 | latency of the earliest and latest lane at 4 lane phases across a crossing (12 with `--long`) and at phase 273 of 960 (top.phase_273_of_960), the top of the latency sawtooth, the same after a second power-on and after a loss of the machine clock | latency, DR1, R1, R3 | pass |
+| top.phase_k_of_4 | latency of the earliest and latest lane at 4 lane phases across a crossing (12 with `--long`) and at phase 273 of 960 (top.phase_273_of_960), the top of the latency sawtooth, the same after a second power-on and after a loss of the machine clock; the recorded taps of both lanes are printed | latency, DR1, R1, R3 | pass |
 | top.eth_access | ARP for the board's address, echoes of 1,000 bytes and of 37, 38 and 39 bytes (a partial last word in the frame memory), single and block reads and writes (a block in the bend and position tables, the longest block of 256 words), bus errors at an unmapped address, above bit 17 and at the end of the tables, malformed requests (version, operation, count and length), a duplicated write answered twice, two requests in flight, each reply checked for sequence, status, count, data and the request's source MAC, IP and port, a register written over Ethernet and read over JTAG and the other way | register protocol | pass |
 | top.eth_errors | a bad frame check (counted once in 0x50B), another MAC, IP or port, a runt, a 1,600-byte frame, IPv4 options, both kinds of fragment, a bad IPv4 header checksum, an IPv6 frame and ARP for another address all dropped, each followed by a request that must be answered, and a 1,518-byte frame answered | frame filtering | pass |
 | top.eth_clocks | register traffic and readout with `rgmii_rxc` and `phy_clk125` at +100 and -100 ppm in all four pairings, nothing lost | C1 | pass |
