@@ -178,10 +178,14 @@ and fails on any other failure.
    higher key is not sent. This repeats while the tracks arrive at rising
    keys, so top.read_phase_earlier counts 2 to 4 crossings lost for each
    earlier move against the one allowed (9 failures). The pattern array
-   needs three cycles per crossing and cannot score a crossing that comes
-   two cycles after the last, and a selection that follows the rule of
-   "Ghost cancel and selection" cannot know the skipped crossing's sends,
-   so no design that keeps that rule meets this count on this input.
+   needs three cycles per crossing, so a crossing that comes one or two
+   cycles after the last cannot be scored whole, and while its sends are
+   unknown, a selection that keeps the rule of "Ghost cancel and selection"
+   sends its held tracks a crossing late. Cutting the last crossing at the
+   old phase short instead, and scoring only its first slices, would pass
+   this case, whose tracks all lie in slice 0, but would leave the same
+   fault in the slices cut and break the three-cycle cadence that the
+   array, selection, lookup and event builder rely on. We have not built it.
 8. **I/O cells are not timed and partly assumed.** nextpnr has no DELAYF or
    pad timing, so the lane eye, the GEM pins, RGMII and the primitive pins
    are budgeted in "Derivations" and not checked on the routed design. The
