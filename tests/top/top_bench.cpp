@@ -675,9 +675,10 @@ public:
         if (on && !model_on_) {
             model_.reset();
             expected_.clear();
+            scoring_all_ = false;
         }
-        scoring_all_ = false;
         if (!on) {
+            scoring_all_ = false;
             for (auto& entry : expected_)
                 if (!entry.second.compared && !near_move(entry.first) &&
                     entry.second.lanes_valid_ps + output_delay_ps_ < last_output_ps_)
