@@ -402,28 +402,28 @@ them. Above 80% we look for more sharing in the array and do not cut function.
 
 The synthesis results are higher. ``make units`` keeps the hierarchy and
 counts each unit's logic cells (LUT4 plus two per CCU2C), flip-flops and
-block RAMs. On commit 612969b:
+block RAMs. On commit 1158913:
 
 ================================  ======  ======  =====  ======  ====
 Unit                              Cells   Line    Ratio  FF      RAMs
 ================================  ======  ======  =====  ======  ====
-Lane receive, 32 lanes            7,363   2,600   2.83   6,254   3
-Triad decode, stretch, image      3,688   3,400   1.08   4,324   0
-GEM receive and map               3,710   4,200   0.88   1,765   8
+Lane receive, 32 lanes            7,368   2,600   2.83   6,289   3
+Triad decode, stretch, image      3,688   3,400   1.08   4,344   0
+GEM receive and map               3,747   4,200   0.89   1,775   8
 Pattern array                     40,137  41,343  0.97   20,995  0
-Ghost cancel and sort             4,882   4,000   1.22   2,112   0
+Ghost cancel and sort             5,207   4,000   1.30   2,402   0
 Bend and position lookup          1,525   800     1.91   1,051   108
 Latency ring and event buffer     1,192   2,500   0.48   1,622   32
-Ethernet, register bus, readout   4,011   3,000   1.34   3,099   3
-Output, crossing timer, monitors  1,030   1,200   0.86   845     0
-Top level and other               32                     89      0
-Total                             67,570  63,043  1.07   42,156  154
+Ethernet, register bus, readout   3,826   3,000   1.28   3,059   3
+Output, crossing timer, monitors  1,063   1,200   0.89   845     0
+Top level and other               32                     105     0
+Total                             67,785  63,043  1.08   42,487  154
 ================================  ======  ======  =====  ======  ====
 
-After the carry chain clean-up the flat netlist of commit e636c63 packs to
-68,504 TRELLIS_COMB (81.9%) against the 66,900 of the fit target. Commit
-dd1874b takes the Ethernet unit to 3,826 cells, and the design then packs
-to 68,254 (81.6%). The lines missed by more than 10% have these causes:
+After the carry chain clean-up the flat netlist of commit b092804, whose
+logic is that of commit 1158913, packs to 68,591 TRELLIS_COMB (82.0%)
+against the 66,900 of the fit target. The lines missed by more than 10% have
+these causes:
 
 * Lane receive. Each lane keeps its own trainer (about 60 cells) and word
   receiver (35), 3,040 cells for the 32 lanes. The two eye searches take
@@ -432,7 +432,9 @@ to 68,254 (81.6%). The lines missed by more than 10% have these causes:
   sclk domain, the slot buffers or the counters.
 * Ghost cancel and sort. About 2,650 cells are comparison chains (ghost
   tests, merge and slice sort), each as short as its operands allow, and
-  each group must finish within its own cycle.
+  each group must finish within its own cycle. Counting the dead time in
+  slices, with the masks and sends in two banks by crossing parity, took
+  the unit from 4,882 to 5,207 cells.
 * Bend and position lookup. The window RAMs hold a 2-bit code per start, so
   that each layer's code is one LUT behind the read data and slice 2 meets
   its table read. Writing the codes costs about 560 LUT4 over a raw window

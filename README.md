@@ -27,7 +27,7 @@ says otherwise, test figures come from the CI run of commit 2af53d8.
 | Every clock crossing synchronized and bounded in the routed delays | partly met | every synchronizer takes a register of its source clock and every other crossing register is a listed held-data capture (flow.synchronizers, item 18); the bounds of `flow/crossing_bounds.txt` have no routed seed of the complete design to check |
 | Lane retrain within 1,000 crossings | met in the cases tested, open in one derived case | 725 crossings for one lane, 863 for a board of eight lanes, 124 after a side reset and 950 after a side reset whose recorded taps fail (commit cbe2a4d); a side reset in the middle of a training derives to 1,008.7 (item 4) |
 | 120 MHz on every clock, hold too, on the committed seed and one of three others | open | the complete design of commit b092804 (82.0% of the logic cells) placed on four seeds at clk120 estimates of 60.2 to 75.3 MHz and did not route with router1 (`runs/full_pnr`), nor did commits e220c68 and e636c63; the last routed result is commit ea796cb, without the GEM half, Ethernet, event buffer and monitors, at 112.5 MHz |
-| Complete design at most 80% of the logic cells | open | 68,591 TRELLIS_COMB (82.0%) on commit b092804 against 66,900 (68,286 on 8fa3a3e, before the dead time counted in slices and the crossing skip); each unit against its line in "Derivations", section Resources (commit 612969b) |
+| Complete design at most 80% of the logic cells | open | 68,591 TRELLIS_COMB (82.0%) on commit b092804 against 66,900 (68,286 on 8fa3a3e, before the dead time counted in slices and the crossing skip); each unit against its line in "Derivations", section Resources (commit 1158913) |
 | Units timed alone 160 MHz out of context | open | lanes 164.1 to 168.6 MHz on clk120 and both sclk (`runs/ooc_lanes`), pattern array 138.0 and 147.0 (`runs/ooc_pattern_array`), lookup 134.9 and 137.9 (`runs/ooc_lookup`), selection 135.8 and 133.5 on the working tree of commit 3738a73 (135.4 and 136.3 before it, `runs/ooc_select`), Ethernet link 166.7 and 169.0 on tx125 (`doc/design.rst`, commit dd1874b), host access 159.4 and 169.0 on tx125, GEM 166.1, event builder 190.0, monitors 196.3 |
 | Efficiency and fake rate from the model | met | `runs/model_study` |
 | Protocol models of the register bridge and the event buffer pointers | met | `make model`, `doc/protocol_checks.rst` |
@@ -101,15 +101,15 @@ and fails on any other failure.
 
 1. **The complete design does not fit in 80% of the logic cells.** Commit
    b092804 packs to 68,591 TRELLIS_COMB (82.0%) against 66,900, and the
-   hierarchical count on commit 612969b is 67,570 cells against the 63,043
-   of "Derivations", section Resources, which gives each unit against its
-   line and the cause of each line missed. The pattern array (40,137, line
-   41,343) is under its estimate. The lane front end (7,363, line 2,600)
-   keeps a trainer and a word receiver in each of the 32 lanes, the
-   selection (4,882, line 4,000) is mostly comparison chains that each
-   finish in one cycle, the lookup (1,525, line 800) writes a code per start
-   so that its table address is two LUTs from registers, and the Ethernet
-   unit takes 3,826 against 3,000 (commit dd1874b). The attempts so far: the triad image, selection, lookup, lanes, pattern
+   hierarchical count on commit 1158913, with the same logic, is 67,785
+   cells against the 63,043 of "Derivations", section Resources, which
+   gives each unit against its line and the cause of each line missed. The
+   pattern array (40,137, line 41,343) is under its estimate. The lane
+   front end (7,368, line 2,600) keeps a trainer and a word receiver in each
+   of the 32 lanes, the selection (5,207, line 4,000) is mostly comparison
+   chains that each finish in one cycle, the lookup (1,525, line 800) writes
+   a code per start so that its table address is two LUTs from registers,
+   and the Ethernet unit takes 3,826 against 3,000. The attempts so far: the triad image, selection, lookup, lanes, pattern
    array and Ethernet transmitter were each cut without cutting function
    (from 77,917 packed cells on commit 3aca0e8), and the carry chain
    clean-up removed 1,717 feed-in cells (commit bea02ba). The selection lost
