@@ -1168,6 +1168,9 @@
             read_register(32'h305, occupancy);
             if (occupancy > largest)
                 largest = occupancy;
+            if (now_crossing() % 20000 < 500)
+                tb_note($sformatf("rates: crossing %0d of %0d, %0d readout frames", now_crossing(), at,
+                                  eth_frames()));
         end
         tb_note($sformatf("rates: %0d L1As over %.2f ms, link load %.1f%%, largest event buffer occupancy %0d",
                           events, ($realtime - begin_ps) / 1.0e9,

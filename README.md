@@ -15,7 +15,7 @@ Every unit of the requirement is built at full size and connected in the
 top level: lanes, triad image, GEM receiver and map, pattern array, ghost
 cancel and selection, lookup, output, latency ring and event buffer,
 Ethernet with register access and readout, and the monitors. Unless a row
-says otherwise, test figures come from the CI run of commit 2af53d8.
+says otherwise, test figures come from the CI run of commit ecb2c51.
 
 | Target | State | Figure and record |
 |---|---|---|
@@ -31,7 +31,7 @@ says otherwise, test figures come from the CI run of commit 2af53d8.
 | Units timed alone 160 MHz out of context | open | lanes 164.1 to 168.6 MHz on clk120 and both sclk (`runs/ooc_lanes`), pattern array 138.0 and 147.0 (`runs/ooc_pattern_array`), lookup 134.9 and 137.9 (`runs/ooc_lookup`), selection 135.8 and 133.5 on the working tree of commit 3738a73 (135.4 and 136.3 before it, `runs/ooc_select`), Ethernet link 166.7 and 169.0 on tx125 (`doc/design.rst`, commit dd1874b), host access 159.4 and 169.0 on tx125, GEM 166.1, event builder 190.0, monitors 196.3 |
 | Efficiency and fake rate from the model | met | `runs/model_study` |
 | Protocol models of the register bridge and the event buffer pointers | met | `make model`, `doc/protocol_checks.rst` |
-| Release checks | partly met | on commit b092804: four-state run passes in CI, gate-level smoke test passes with no difference from the RTL (`runs/gate_level`), line coverage 96.5% of `rtl/` (`tools/release_coverage.sh`), the full-length readout rate case did not finish on it within the session (110 minutes of CPU time against 41 minutes when it passed on commit 8d9e096, 2,000 L1As at 100 kHz with none lost and 46.1% link load, `runs/readout_rates`); the timing rule is not met (no routed seed) |
+| Release checks | partly met | on commit b092804: four-state run passes in CI, gate-level smoke test passes with no difference from the RTL (`runs/gate_level`), line coverage 96.5% of `rtl/` (`tools/release_coverage.sh`), the full-length readout rate case passes on the logic of commit 1158913, 2,000 L1As at 100 kHz with none lost and 46.1% link load, in 116 minutes (`runs/readout_rates`); the timing rule is not met (no routed seed) |
 
 ## Build and test
 
@@ -42,19 +42,18 @@ make ci
 ```
 
 `.ci/run` installs the Debian packages the flow uses (`tools/install_deps.sh`)
-and calls it. From a clean clone of commit 2af53d8 with an empty HOME, on a
-machine that ran four placements, the line coverage, the gate-level test and
-the rate case beside it, it ended `ci: 136 passed, 0 failed` with one known
-failure in 24.0 minutes, over the 20 minutes aimed at. It runs a check that
-every tool is present, a parse of every specification document, a Verilator
-lint of the whole design and the model's unit tests. Then two chains run side
-by side: the testbenches (`tests/run_tests.sh`, 55 cases, 23.3 minutes), and
-synthesis of the whole design with yosys, the carry chain clean-up, nextpnr
-packing, the constraint checks and the planted bugs (18.0 minutes). The
-testbench chain is the longer because six top-level cases simulate 2 ms or
-more each: top.readout_wrap took 1,118 s and top.gem_traffic, top.gem_faults,
-top.gem_full_wrap, top.resets and top.monitors 913 to 1,005 s, eight cases at
-a time. It ends with one line `ci: N passed, N failed`.
+and calls it. From a clean clone of commit ecb2c51 with an empty HOME, with
+the rate case running beside it, it ended `ci: 137 passed, 0 failed` with
+one known failure in 21.2 minutes, over the 20 minutes aimed at. It runs a
+check that every tool is present, a parse of every specification document,
+a Verilator lint of the whole design and the model's unit tests. Then two
+chains run side by side: the testbenches (`tests/run_tests.sh`, 55 cases,
+20.5 minutes), and synthesis of the whole design with yosys, the carry chain
+clean-up, nextpnr packing, the constraint checks and the planted bugs (14.4
+minutes). The testbench chain is the longer because six top-level cases
+simulate 2 ms or more each: top.readout_wrap took 937 s and top.gem_full_wrap,
+top.resets, top.gem_faults, top.gem_traffic and top.monitors 761 to 822 s,
+eight cases at a time. It ends with one line `ci: N passed, N failed`.
 
 Full-size and release runs are outside CI:
 
@@ -214,10 +213,10 @@ and fails on any other failure.
     the bitstream loads. No flow step checks that these DP16KD have no
     initial value, so a change of synthesis settings could break it
     unseen.
-15. **CI takes 24.0 minutes, over the 20 aimed at.** The six top-level
+15. **CI takes 21.2 minutes, over the 20 aimed at.** The six top-level
     cases that run past the 2 ms GEM mask or fill the event buffer over its
-    pointer wrap (item 12) take 15 to 19 minutes each, and the top-level
-    build three. They stay in CI, because each is the only top-level check
+    pointer wrap (item 12) take 13 to 16 minutes each, and the top-level
+    build about three. They stay in CI, because each is the only top-level check
     of its unit's faults and resets.
 16. **Release checks are partly met.** The timing rule is not (item 2).
     On commit b092804 the line coverage is 96.5% of `rtl/` lines (3,564 of
@@ -228,11 +227,12 @@ and fails on any other failure.
     read phase and does not exercise the Ethernet unit. Its block RAM model
     (`tests/gate/DP16KD.v`) is checked in CI against plain memories through
     yosys's mapping (gate.dp16kd), not against vendor data. The full-length rate
-    case was started on commit b092804 beside the other release runs and
-    had not finished after 110 minutes of CPU time when it was stopped,
-    against 41 minutes on commit 8d9e096, where it passed; the cause
-    was not found, so the rate is not shown on this commit. It ran with the
-    PHY clocks at their default offsets, not at the +-100 ppm limits.
+    case passes on the logic of commit 1158913 (2,000 L1As at 100 kHz, none
+    lost, 46.1% link load, `runs/readout_rates`), but took 116 minutes: the
+    testbench now simulates about 3.3 times slower than on commit 8d9e096
+    (top.traffic 2.9 against 9.4 us/s), and the cause was not found. It ran
+    with the PHY clocks at their default offsets, not at the +-100 ppm
+    limits.
 17. **A side reset may count one slot error per locked lane.** Found by
     reading the RTL and not simulated: `lane_locked` reaches clk120 two
     cycles after the side's sclk reset, so a slot read in that window can

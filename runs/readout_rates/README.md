@@ -26,3 +26,21 @@ gate-level test. After 110 minutes of CPU time (the run above took 41
 minutes of wall time) it had printed nothing, and we stopped it. The testbench writes its log only at the end, so how far it
 got is not known, and the cause of the longer run was not looked into. No
 rate figure stands for this commit.
+
+## Commit 36e851d (logic of commit 1158913)
+
+We ran the case twice from the repository root, the second time with a
+progress note every 20,000 crossings, beside a CI run for part of the time.
+Both passed with the same figures as on commit 8d9e096:
+
+```
+NOTE top.rates: rates: 2000 L1As over 19.84 ms, link load 46.1%, largest event buffer occupancy 5
+RESULT PASS top.rates checks=55002548 failures=0
+- Verilator: $finish at 20ms; walltime 6937.551 s; speed 2.869 us/s
+```
+
+The longer run is not particular to this case. top.traffic simulates at
+9.4 us/s on commit 8d9e096 and at 2.9 us/s on this commit, built the same way
+and run side by side. One candidate is the main test sequence compiled
+without optimization since commit 709b9cf; we started a build with it
+optimized and stopped it before it finished, so the cause is not known.
