@@ -27,11 +27,13 @@ minutes of wall time) it had printed nothing, and we stopped it. The testbench w
 got is not known, and the cause of the longer run was not looked into. No
 rate figure stands for this commit.
 
-## Commit 36e851d (logic of commit 1158913)
+## Commits 1158913 and 943f4a4 (same logic)
 
-We ran the case twice from the repository root, the second time with a
-progress note every 20,000 crossings, beside a CI run for part of the time.
-Both passed with the same figures as on commit 8d9e096:
+We ran the case twice from the repository root under `stdbuf -oL`, so the
+notes appear as they are printed: first with the testbench of commit
+1158913, then with that of commit 943f4a4, which adds a progress note every
+20,000 crossings. Both passed with the same figures as on commit 8d9e096.
+The first run gave:
 
 ```
 NOTE top.rates: rates: 2000 L1As over 19.84 ms, link load 46.1%, largest event buffer occupancy 5
@@ -39,8 +41,12 @@ RESULT PASS top.rates checks=55002548 failures=0
 - Verilator: $finish at 20ms; walltime 6937.551 s; speed 2.869 us/s
 ```
 
+The second took 6,665 s (2.986 us/s), part of the time beside a CI run.
+
 The longer run is not particular to this case. top.traffic simulates at
-9.4 us/s on commit 8d9e096 and at 2.9 us/s on this commit, built the same way
-and run side by side. One candidate is the main test sequence compiled
-without optimization since commit 709b9cf; we started a build with it
-optimized and stopped it before it finished, so the cause is not known.
+9.4 us/s on commit 8d9e096 and at 2.9 us/s on commit 943f4a4, run side by
+side, each built by its own commit's `tests/top/run_top.sh`. Commit 8d9e096
+predates commit 709b9cf, which compiles the main test sequence without
+optimization, so that is the first candidate. We started a build of the
+current testbench with it optimized and stopped it before it finished, so
+the cause is not known.
