@@ -95,8 +95,10 @@ two cycles after the last crossing presented comes after a move of the slot
 read phase to an earlier cycle (register 0x012) or when the crossing phase
 locks after rst120. That crossing is not presented. It has no ``lanes_valid``,
 image or ``prim_valid``, and ``lanes_skipped`` is asserted in the cycle its
-``lanes_valid`` would have had. The crossing before it runs the whole
-schedule, and the crossing after it follows the schedule at the new phase.
+``lanes_valid`` would have had. Its words still go through the triad decoder
+and the hit stretch (``lanes_read``), so no triad or hold time is cut. The
+crossing before it runs the whole schedule, and the crossing after it follows
+the schedule at the new phase.
 
 Lane receiver
 -------------
@@ -313,14 +315,23 @@ returns in mid-triad never produces a hit. Decoded half-strips are held for
 ``stretch`` crossings (section Hit stretch). The two GEM layers are ORed in as
 layers 6 and 7, and the 1,024-bit image is registered with ``image_valid``.
 
+Two strobes step the unit. ``lanes_read`` marks every crossing read from the
+slots, presented or skipped (see "Cycle schedule"). The triad streams,
+``used_before``, the crossing count of the hit stretch, the expiry loads and
+the cathode half of the image register step on it, so the words of a skipped
+crossing are decoded and its hits held. ``lanes_valid`` marks only the
+crossings presented to the array. It loads the GEM half of the image register
+and gives ``image_valid`` and its copies in ``image_load`` one cycle later.
+
 =============================  ===  =======  =================================================================
 Port                           Dir  Width    Meaning
 =============================  ===  =======  =================================================================
 ``clk``, ``rst``               in   1        clk120 and rst120, the reset puts every stream in the guard state and clears held hits
-``lanes_valid``                in   1        one cycle per crossing
-``lane_words``, ``lane_used``  in   384, 32  from ``lane_slots``
+``lanes_read``                 in   1        one cycle per crossing read, presented or skipped; steps the decoder and the stretch
+``lanes_valid``                in   1        one cycle per crossing presented; loads the GEM layers, gives ``image_valid``
+``lane_words``, ``lane_used``  in   384, 32  from ``lane_slots``, valid with ``lanes_read``
 ``gem_layers``                 in   256      bit 128g+h for GEM layer g, valid with ``lanes_valid``
-``stretch``                    in   3        register 0x011, taken in the ``lanes_valid`` cycle
+``stretch``                    in   3        register 0x011, taken by a hit in its ``lanes_read`` cycle
 ``image_valid``                out  1        one cycle per crossing (cycle T)
 ``image_load``                 out  20       copies of ``image_valid`` for the array's load multiplexers
 ``image``                      out  1024     layer L half-strip h at bit 128L+h
@@ -345,7 +356,7 @@ half-strip is decoded from ``last_bit`` and the current bit.
 The image register itself holds the stretched hits. Each cathode half-strip
 keeps a 3-bit expiry, loaded with the shared crossing count plus ``stretch``
 when it is hit, and its image bit stays set until the crossing count reaches
-the expiry. ``lanes_valid`` is folded into one enable per lane, so a hit loads
+the expiry. ``lanes_read`` is folded into one enable per lane, so a hit loads
 its expiry with no LUT of its own.
 
 ==========================================  ======  ============
@@ -765,15 +776,11 @@ move to an earlier read phase loses the skipped crossing. A move to a later
 one loses the first crossing at the new phase, whose ``prim_valid`` comes
 inside the empty output crossing that follows the last one at the old phase.
 
-The skipped crossing also changes what the next crossings send. Its hits are
-still held in their images, and because it sent nothing, none of its tracks
-is dead there. The next crossing therefore sends them one crossing late, in
-places its own tracks would have had. A crossing that sends two tracks this
-way fills both places of their slice in the crossing after, where they are
-removed only at the merge, so a new track at a higher key in that slice is not
-sent then and can in turn be sent a crossing late (see "Ghost cancel and
-selection"). The crossings after a skip are therefore not those that a path
-scoring every crossing would send.
+The crossings after a skip send what "Data formats and trigger algorithm"
+gives from their own images, with the crossing before the skip as their
+previous crossing (see "Ghost cancel and selection"). The hits of the
+skipped crossing are still held in those images, and since it sent nothing,
+none of its tracks is dead there, so the next crossing can send them.
 
 ==============================  ===  =====  ===========================================================
 Port                            Dir  Width  Meaning
@@ -831,7 +838,9 @@ loss of the crossing PLL.
 
 The trigger settings (registers 0x010 and 0x011) are copied once per crossing,
 in the ``lanes_valid`` cycle, and every unit uses that copy for the crossing,
-delayed along with it. A crossing therefore never sees a mix of old and new
+delayed along with it. The triad decoder takes the stretch from the register
+itself in its ``lanes_read`` cycle, which for a presented crossing is the
+cycle of the copy. A crossing therefore never sees a mix of old and new
 values.
 
 ``bus_mux`` joins the two masters to the units. It grants a master in an

@@ -233,11 +233,6 @@ public:
     const Selector& selector() const { return selector_; }
     const LookupTables& tables() const { return tables_; }
     const GemMap& gem_map() const { return gem_map_; }
-    void copy_tables(const TriggerModel& other)
-    {
-        tables_ = other.tables_;
-        gem_map_ = other.gem_map_;
-    }
 
 private:
     uint32_t weights_ = 0x11111111;

@@ -406,8 +406,9 @@ module tmb_top (
 
     // SETTINGS OF THE CROSSING
     // Weights, threshold and stretch are copied in the lanes_valid cycle, in
-    // which the triad decoder also takes its stretch, so a write never splits
-    // a crossing. The pattern array takes the weights with image_valid,
+    // which the triad decoder also takes its stretch for a presented crossing
+    // (it takes it in every lanes_read cycle), so a write never splits a
+    // crossing. The pattern array takes the weights with image_valid,
     // candidate_select takes the threshold with key_valid of slice 0 and the
     // dead time with slice_valid of slice 2 (the merge). The two delay lines
     // are derived from those latencies, which must be updated whenever

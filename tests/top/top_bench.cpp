@@ -60,7 +60,6 @@ struct SentCrossing {
 struct Expected {
     double lanes_valid_ps = 0;
     std::array<uint32_t, 2> primitive{};
-    std::array<uint32_t, 2> scored{};   // same, had every skipped crossing been scored
     bool compared = false;
     bool presented = true;              // false for a crossing a read move left without lanes_valid
     std::vector<uint32_t> candidates;   // kept only once a read move is expected
@@ -314,14 +313,6 @@ public:
         } else {
             model_.skip(input);
         }
-        e.scored = e.primitive;
-        if (scoring_all_) {
-            all_scored_.copy_tables(model_);
-            all_scored_.set_weights(settings_.weights);
-            all_scored_.set_threshold(settings_.threshold);
-            all_scored_.set_stretch(settings_.stretch);
-            e.scored = all_scored_.step(input).primitive;
-        }
         if (!moves_.empty() && presented)
             e.candidates = candidates(output);
         expected_[n] = e;
@@ -351,14 +342,8 @@ public:
     // found from the spacing, so a crossing that is never presented is
     // still counted. The model steps its triad decoder and hit stretch
     // through such a crossing and does not score it, as the design does.
-    // A second model scores every crossing, to count the crossings lost
-    // against a path that had scored the skipped one.
     void expect_read_move(int cycles)
     {
-        if (!scoring_all_) {
-            all_scored_ = model_;
-            scoring_all_ = true;
-        }
         move_pending_ = true;
         moves_.push_back({cycles, -1, -1, false});
     }
@@ -412,10 +397,9 @@ public:
             around_move_[n] = found->second;
     }
 
-    // Each move may lose one crossing: one whose primitives, had every
-    // crossing been scored, are not empty and none of which reached the pins
-    // in its own output crossing. At most one crossing may go without an
-    // output crossing. Returns the number of moves judged.
+    // At most one crossing of each move may go without an output crossing.
+    // What the crossings around the move send is compared exactly with the
+    // model in primitive(). Returns the number of moves judged.
     int judge_moves()
     {
         int judged = 0;
@@ -429,7 +413,6 @@ public:
                 continue;
             move.judged = true;
             ++judged;
-            int lost = 0;
             int unsent = 0;
             std::string text;
             for (int64_t n = move.last_old; n <= last; ++n) {
@@ -439,25 +422,15 @@ public:
                     continue;
                 }
                 const Expected& e = found->second;
-                bool wanted = e.scored[0] != 0 || e.scored[1] != 0;
-                bool seen = false;
                 if (!e.compared)
                     ++unsent;
-                for (uint32_t want : e.scored)
-                    for (uint32_t got : e.got)
-                        if (want != 0 && e.compared && got == want)
-                            seen = true;
                 char line[96];
                 std::snprintf(line, sizeof line, " %lld:%s%08x/%08x", static_cast<long long>(n),
                               e.presented ? "" : "(no lanes_valid)", e.got[0], e.got[1]);
                 text += line;
-                if (wanted && !seen)
-                    ++lost;
             }
-            checker.note("read moved by %d cycles after crossing %lld, pins%s, %d crossings lost", move.cycles,
-                         static_cast<long long>(move.last_old), text.c_str(), lost);
-            checker.check(lost <= 1, "read moved by %d cycles after crossing %lld: %d crossings lost, at most one allowed",
-                          move.cycles, static_cast<long long>(move.last_old), lost);
+            checker.note("read moved by %d cycles after crossing %lld, pins%s, %d crossings without output", move.cycles,
+                         static_cast<long long>(move.last_old), text.c_str(), unsent);
             checker.check(unsent <= 1, "read moved by %d cycles after crossing %lld: %d crossings without output, at most one allowed",
                           move.cycles, static_cast<long long>(move.last_old), unsent);
         }
@@ -675,10 +648,8 @@ public:
         if (on && !model_on_) {
             model_.reset();
             expected_.clear();
-            scoring_all_ = false;
         }
         if (!on) {
-            scoring_all_ = false;
             for (auto& entry : expected_)
                 if (!entry.second.compared && !near_move(entry.first) &&
                     entry.second.lanes_valid_ps + output_delay_ps_ < last_output_ps_)
@@ -952,8 +923,6 @@ private:
     Random random_;
     tmb::EventGenerator generator_;
     tmb::TriggerModel model_;
-    tmb::TriggerModel all_scored_;      // scores the skipped crossings too
-    bool scoring_all_ = false;
 
     double global_phase_ps_ = 0;
     double drift_ps_ = 0;

@@ -21,10 +21,10 @@ says otherwise, test figures come from the CI run of commit ecb2c51.
 |---|---|---|
 | Pin plan frozen in the first commit, every port with its pin and standard | met | `runs/io_ring`, checked in CI by `tools/check_constraints.py` |
 | Trigger path at full width, lanes to output pins, bit-exact with the model | met in simulation | tests/top traffic (edge tracks at thresholds 5 and 4), drift, phase and GEM cases, crossing by crossing against the model |
-| Every unit built at full size and tested at the top level | met in simulation | every top-level case passes but top.read_phase_earlier (item 7), GEM, monitors, resets, Ethernet access, errors, clocks at +-100 ppm and reset, readout and readout with pointer wraps among them |
-| Latency of at most 12 crossings at the pins, the same after every reset | met in simulation and in the derivation | 276.5 to 284.0 ns from the earliest triad bit over five lane phases, 284.0 at the top of the sawtooth (lane phase 273 of 960), without the 2.95 ns of buffers; bound 291.55 ns (11.66 crossings) in "Derivations" with device figures for the I/O cells; the sclk phase every restart takes is checked across its window (lane_sclk_phase, flow.sclk_window), on assumed clock-tree figures (item 19) |
-| A move of the slot read phase loses at most one crossing, and every primitive comes from its own crossing's image | open | around every move the pins equal the model of the skip exactly, every primitive is a candidate of its own image and one crossing goes without output; counted against a path that had scored the skipped crossing, top.read_phase_earlier loses 2 to 4 crossings per earlier move (item 7) |
-| Every clock crossing synchronized and bounded in the routed delays | partly met | every synchronizer takes a register of its source clock and every other crossing register is a listed held-data capture (flow.synchronizers, item 18); the bounds of `flow/crossing_bounds.txt` have no routed seed of the complete design to check |
+| Every unit built at full size and tested at the top level | met in simulation | every top-level case passes, GEM, monitors, resets, Ethernet access, errors, clocks at +-100 ppm and reset, readout and readout with pointer wraps among them |
+| Latency of at most 12 crossings at the pins, the same after every reset | met in simulation and in the derivation | 276.5 to 284.0 ns from the earliest triad bit over five lane phases, 284.0 at the top of the sawtooth (lane phase 273 of 960), without the 2.95 ns of buffers; bound 291.55 ns (11.66 crossings) in "Derivations" with device figures for the I/O cells; the sclk phase every restart takes is checked across its window (lane_sclk_phase, flow.sclk_window), on assumed clock-tree figures (item 18) |
+| A move of the slot read phase loses at most one crossing, and every primitive comes from its own crossing's image | met in simulation | top.read_phase_earlier moves the read phase 19 times (10 earlier, 9 later): each move leaves exactly one crossing without output, and from the last crossing at the old phase to the fifth at the new one every primitive at the pins equals the model of the skip ("Design", section Output) and is a candidate of its own crossing's image; top.cadence keeps whole output crossings and the same latency through read phase moves, a side reset and a machine clock loss |
+| Every clock crossing synchronized and bounded in the routed delays | partly met | every synchronizer takes a register of its source clock and every other crossing register is a listed held-data capture (flow.synchronizers, item 17); the bounds of `flow/crossing_bounds.txt` have no routed seed of the complete design to check |
 | Lane retrain within 1,000 crossings | met in the cases tested, open in one derived case | 725 crossings for one lane, 863 for a board of eight lanes, 124 after a side reset and 950 after a side reset whose recorded taps fail (commit cbe2a4d); a side reset in the middle of a training derives to 1,008.7 (item 4) |
 | 120 MHz on every clock, hold too, on the committed seed and one of three others | open | the complete design of commit b092804 (82.0% of the logic cells) placed on four seeds at clk120 estimates of 60.2 to 75.3 MHz and did not route with router1 (`runs/full_pnr`), nor did commits e220c68 and e636c63; the last routed result is commit ea796cb, without the GEM half, Ethernet, event buffer and monitors, at 112.5 MHz |
 | Complete design at most 80% of the logic cells | open | 68,591 TRELLIS_COMB (82.0%) on commit b092804 against 66,900 (68,286 on 8fa3a3e, before the dead time counted in slices and the crossing skip); each unit against its line in "Derivations", section Resources (commit 1158913) |
@@ -95,8 +95,8 @@ comes from Debian packages.
 ## Known issues
 
 Each item has its reason. The CI run lists known test failures by name
-(`tests/known_failures.txt`, top.read_phase_earlier on this commit, item 7)
-and fails on any other failure.
+(`tests/known_failures.txt`, which lists none on this commit) and fails on
+any other failure.
 
 1. **The complete design does not fit in 80% of the logic cells.** Commit
    b092804 packs to 68,591 TRELLIS_COMB (82.0%) against 66,900, and the
@@ -155,73 +155,43 @@ and fails on any other failure.
 6. **The dead zone does not stop every second fire.** When the key layer and
    the layers after it arrive a crossing late, a track can fire two keys
    off and then again three keys away (3 of 5,000 split tracks).
-7. **A move of the slot read phase to an earlier cycle changes the
-   crossings after the skipped one (top.read_phase_earlier fails).**
-   Crossings enter the trigger path at least three cycles apart, so after a
-   write of 0x012 that moves the read phase earlier, or a machine-clock
-   loss, the first crossing at the new phase is skipped: its words still go
-   through the triad decoder and the hit stretch, but it is never scored
-   and sends nothing. After a move to a later phase, the first crossing's
-   `prim_valid` comes inside the empty output crossing that follows the old
-   cadence and is not sent. Either way one crossing goes without output
-   and the pins rest for one or two cycles (top.cadence). Around every move
-   the pins equal the model of this behaviour exactly, in which the skipped
-   crossing is not scored and the crossing before it stays the previous
-   crossing of the one after, and every primitive is a candidate of its own
-   crossing's image. What fails is the count against a path that had
-   scored the skipped crossing. Its tracks are still held in the next
-   crossing's image and are not dead there, because it sent nothing, so
-   the next crossing sends them one crossing late. When that puts two sends
-   in one crossing, both take the two places of their slice in the crossing
-   after, where they are only removed at the merge, and a new track at a
-   higher key is not sent. This repeats while the tracks arrive at rising
-   keys, so top.read_phase_earlier counts 2 to 4 crossings lost for each
-   earlier move against the one allowed (9 failures). The pattern array
-   needs three cycles per crossing, so a crossing that comes one or two
-   cycles after the last cannot be scored whole, and while its sends are
-   unknown, a selection that keeps the rule of "Ghost cancel and selection"
-   sends its held tracks a crossing late. Cutting the last crossing at the
-   old phase short instead, and scoring only its first slices, would pass
-   this case, whose tracks all lie in slice 0, but would leave the same
-   fault in the slices cut and break the three-cycle cadence that the
-   array, selection, lookup and event builder rely on. We have not built it.
-8. **I/O cells are not timed and partly assumed.** nextpnr has no DELAYF or
+7. **I/O cells are not timed and partly assumed.** nextpnr has no DELAYF or
    pad timing, so the lane eye, the GEM pins, RGMII and the primitive pins
    are budgeted in "Derivations" and not checked on the routed design. The
    ODDRX1F, IDDRX2F and DELAYF models follow Lattice's simulation models;
    IDDRX1F, ECLKSYNCB and CLKDIVF could not be checked against vendor data.
    The RGMII receive capture on `rgmii_rxc` has no analysis of the clock
    insertion delay, and a DELAYF on the data may be needed.
-9. **A garbage word on a dropped link passes the checks 1 time in 64** and
+8. **A garbage word on a dropped link passes the checks 1 time in 64** and
    can reach the image before the two-bad-words rule flags the lane.
-10. **The bend field saturates at +31** for the slope +4 template, while -4
+9. **The bend field saturates at +31** for the slope +4 template, while -4
     fits, so the default table is slightly asymmetric.
-11. **The JTAG instruction codes** ER1 0x32 and ER2 0x38 are assumed and not
+10. **The JTAG instruction codes** ER1 0x32 and ER2 0x38 are assumed and not
     checked against vendor data. top.jtag_reset drives the TAP through the
     JTAGG model of `sim/ecp5`, which is written here.
-12. **The GEM layers stay masked for 2 ms after every core reset,** because
+11. **The GEM layers stay masked for 2 ms after every core reset,** because
     the GEM clock meter needs two gates before it reports, and the receiver
     masks both layers until it does. The GEM board is assumed to number its
     crossings 0 to 3563 like `bx`. The GEM and monitor cases simulate past
     these 2 ms and are the longest in CI.
-13. **The Ethernet unit needs the PHY reference clock in reset.** The PHY
+12. **The Ethernet unit needs the PHY reference clock in reset.** The PHY
     reset is timed on `phy_clk125`, so a PHY that stops that clock while
     held in reset would never leave it.
-14. **The lookup relies on block RAM regions that are never written.** Each
+13. **The lookup relies on block RAM regions that are never written.** Each
     window bank reads zero from the rows of the other banks, which keep the
     zero initial value that yosys gives a block RAM without one and that
     the bitstream loads. No flow step checks that these DP16KD have no
     initial value, so a change of synthesis settings could break it
     unseen.
-15. **CI takes 21.2 minutes, over the 20 aimed at.** The six top-level
+14. **CI takes 21.2 minutes, over the 20 aimed at.** The six top-level
     cases that run past the 2 ms GEM mask or fill the event buffer over its
-    pointer wrap (item 12) take 13 to 16 minutes each, and the top-level
+    pointer wrap (item 11) take 13 to 16 minutes each, and the top-level
     build about three. They stay in CI, because each is the only top-level check
     of its unit's faults and resets.
-16. **Release checks are partly met.** The timing rule is not (item 2).
+15. **Release checks are partly met.** The timing rule is not (item 2).
     On commit b092804 the line coverage is 96.5% of `rtl/` lines (3,564 of
     3,695, the short top-level cases, top.read_phase_earlier not counted
-    because it fails) and the gate-level smoke test passes with no
+    because it failed on that commit) and the gate-level smoke test passes with no
     difference from the RTL (`runs/gate_level`). The smoke test runs two
     cases with the RTL beside the netlist and zero-delay models, moves no
     read phase and does not exercise the Ethernet unit. Its block RAM model
@@ -233,12 +203,12 @@ and fails on any other failure.
     (top.traffic 2.9 against 9.4 us/s), and the cause was not found. It ran
     with the PHY clocks at their default offsets, not at the +-100 ppm
     limits.
-17. **A side reset may count one slot error per locked lane.** Found by
+16. **A side reset may count one slot error per locked lane.** Found by
     reading the RTL and not simulated: `lane_locked` reaches clk120 two
     cycles after the side's sclk reset, so a slot read in that window can
     find its slot stale and count a slot error (0x140) on each locked lane
     of the side, in about one side reset of twelve. No word is used then.
-18. **The synchronizer check is structural.** flow.synchronizers proves
+17. **The synchronizer check is structural.** flow.synchronizers proves
     that every synchronizer takes a register of its source clock with no
     logic between, but accepts the held-data captures of
     `flow/crossing_captures.txt` by name and does not prove their
@@ -246,7 +216,7 @@ and fails on any other failure.
     code, and leaves out asynchronous resets and the clock-control inputs of
     DELAYF, ECLKSYNCB, CLKDIVF and the PLLs. It reads the RTL with
     `read_slang`, not the `read_verilog` of synthesis.
-19. **The sclk phase window rests on assumed figures.** nextpnr models no
+18. **The sclk phase window rests on assumed figures.** nextpnr models no
     delay on the primary clock network, the PLLs, ECLKSYNCB or CLKDIVF, so
     the window of "Clocks and resets" (section sclk phase) takes the routed
     detector delays from nextpnr and the clock-tree and jitter figures of

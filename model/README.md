@@ -21,7 +21,7 @@ It is plain C++17 with the standard library only, in namespace `tmb`. The templa
 | Whole path | `TriggerModel::step(CrossingInput)` returns `CrossingOutput` with the primitives, image, key scores and winners | all of the above |
 | Skipped crossing | `TriggerModel::skip(CrossingInput)` steps the triad decoder and hit stretch only, as the path does for a crossing read too soon after the last | decoder and stretch |
 
-`TriggerModel` has setters for the weights, threshold, stretch, lookup entries and GEM map entries, as the host would write them. `copy_tables` takes the lookup tables and GEM map of another model. `reset()` returns the registers to their reset values (weights `0x11111111`, threshold 5, stretch 3) and clears the pipeline state, while the tables keep their contents like the block RAMs do.
+`TriggerModel` has setters for the weights, threshold, stretch, lookup entries and GEM map entries, as the host would write them. `reset()` returns the registers to their reset values (weights `0x11111111`, threshold 5, stretch 3) and clears the pipeline state, while the tables keep their contents like the block RAMs do.
 
 ## Points the format note leaves open
 
