@@ -38,7 +38,9 @@ case ${1:-} in
     cd "$ROOT"
     ulimit -v 14000000
     # TOP_VERILATOR_FLAGS adds options, for example line coverage.
-    timeout 1800 verilator --cc --exe --main --timing -Wno-fatal -Wno-lint -Wno-style ${TOP_VERILATOR_FLAGS:-} \
+    # --output-split 1000 keeps the small processes of the testbench (the lane
+    # serializers among them) out of the file of the main sequence below.
+    timeout 1800 verilator --cc --exe --main --timing --output-split 1000 -Wno-fatal -Wno-lint -Wno-style ${TOP_VERILATOR_FLAGS:-} \
         --top-module tb_top -Mdir "$DIRECTORY/obj" -I"$RTL" -Irtl/generated -Itests/top -y sim/ecp5 \
         -CFLAGS "-std=c++17 -I$ROOT/tests/common -I$ROOT/model" -o "$DIRECTORY/tb_top" \
         tests/top/tb_top.sv $SOURCES \
@@ -46,9 +48,13 @@ case ${1:-} in
         >"$DIRECTORY/build.log" 2>&1 || { echo "verilation failed, see $DIRECTORY/build.log"; exit 1; }
 
     # The main sequence of the testbench becomes one coroutine of about
-    # 150,000 lines, which gcc takes seven minutes to optimize. Its file is
-    # compiled without optimization, and so without the precompiled header,
-    # because the design and the C++ bench carry the simulation time.
+    # 150,000 lines, which gcc took 10 minutes to compile at -O1 and 15 at
+    # -O2. Its file is compiled without optimization, and so without the
+    # precompiled header. It waits most of the time, while the design, the
+    # C++ bench and the lane serializers, split into files of their own,
+    # carry the simulation time: with the serializers in the same -O0 file
+    # top.traffic ran at 3.1 us/s, with them split out at 5.8 us/s, and with
+    # everything at -O2 at 6.8 us/s.
     {
         echo "include Vtb_top.mk"
         echo "OPT_FAST = -O2"
