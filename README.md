@@ -15,23 +15,23 @@ Every unit of the requirement is built at full size and connected in the
 top level: lanes, triad image, GEM receiver and map, pattern array, ghost
 cancel and selection, lookup, output, latency ring and event buffer,
 Ethernet with register access and readout, and the monitors. Unless a row
-says otherwise, test figures come from the CI run of commit ecb2c51.
+says otherwise, test figures come from the CI run of commit b7fbb02.
 
 | Target | State | Figure and record |
 |---|---|---|
 | Pin plan frozen in the first commit, every port with its pin and standard | met | `runs/io_ring`, checked in CI by `tools/check_constraints.py` |
 | Trigger path at full width, lanes to output pins, bit-exact with the model | met in simulation | tests/top traffic (edge tracks at thresholds 5 and 4), drift, phase and GEM cases, crossing by crossing against the model |
 | Every unit built at full size and tested at the top level | met in simulation | every top-level case passes, GEM, monitors, resets, Ethernet access, errors, clocks at +-100 ppm and reset, readout and readout with pointer wraps among them |
-| Latency of at most 12 crossings at the pins, the same after every reset | met in simulation and in the derivation | 276.5 to 284.0 ns from the earliest triad bit over five lane phases, 284.0 at the top of the sawtooth (lane phase 273 of 960), without the 2.95 ns of buffers; bound 291.55 ns (11.66 crossings) in "Derivations" with device figures for the I/O cells; the sclk phase every restart takes is checked across its window (lane_sclk_phase, flow.sclk_window), on assumed clock-tree figures (item 18) |
+| Latency of at most 12 crossings at the pins, the same after every reset | met in simulation and in the derivation | 276.5 to 284.0 ns from the earliest triad bit over five lane phases, 284.0 at the top of the sawtooth (lane phase 273 of 960), without the 2.95 ns of buffers; bound 291.55 ns (11.66 crossings) in "Derivations" with device figures for the I/O cells; the sclk phase every restart takes is checked across its window (lane_sclk_phase, flow.sclk_window), on assumed clock-tree figures (item 17) |
 | A move of the slot read phase loses at most one crossing, and every primitive comes from its own crossing's image | met in simulation | top.read_phase_earlier moves the read phase 19 times (10 earlier, 9 later): each move leaves exactly one crossing without output, and from the last crossing at the old phase to the fifth at the new one every primitive at the pins equals the model of the skip ("Design", section Output) and is a candidate of its own crossing's image; top.cadence keeps whole output crossings and the same latency through read phase moves, a side reset and a machine clock loss |
-| Every clock crossing synchronized and bounded in the routed delays | partly met | every synchronizer takes a register of its source clock and every other crossing register is a listed held-data capture (flow.synchronizers, item 17); the bounds of `flow/crossing_bounds.txt` have no routed seed of the complete design to check |
+| Every clock crossing synchronized and bounded in the routed delays | partly met | every synchronizer takes a register of its source clock and every other crossing register is a listed held-data capture (flow.synchronizers, item 16); the bounds of `flow/crossing_bounds.txt` have no routed seed of the complete design to check |
 | Lane retrain within 1,000 crossings | met in the cases tested, open in one derived case | 725 crossings for one lane, 863 for a board of eight lanes, 124 after a side reset and 950 after a side reset whose recorded taps fail (commit cbe2a4d); a side reset in the middle of a training derives to 1,008.7 (item 4) |
 | 120 MHz on every clock, hold too, on the committed seed and one of three others | open | the complete design of commit b092804 (82.0% of the logic cells) placed on four seeds at clk120 estimates of 60.2 to 75.3 MHz and did not route with router1 (`runs/full_pnr`), nor did commits e220c68 and e636c63; the last routed result is commit ea796cb, without the GEM half, Ethernet, event buffer and monitors, at 112.5 MHz |
 | Complete design at most 80% of the logic cells | open | 68,591 TRELLIS_COMB (82.0%) on commit b092804 against 66,900 (68,286 on 8fa3a3e, before the dead time counted in slices and the crossing skip); each unit against its line in "Derivations", section Resources (commit 1158913) |
 | Units timed alone 160 MHz out of context | open | lanes 164.1 to 168.6 MHz on clk120 and both sclk (`runs/ooc_lanes`), pattern array 138.0 and 147.0 (`runs/ooc_pattern_array`), lookup 134.9 and 137.9 (`runs/ooc_lookup`), selection 135.8 and 133.5 on the working tree of commit 3738a73 (135.4 and 136.3 before it, `runs/ooc_select`), Ethernet link 166.7 and 169.0 on tx125 (`doc/design.rst`, commit dd1874b), host access 159.4 and 169.0 on tx125, GEM 166.1, event builder 190.0, monitors 196.3 |
 | Efficiency and fake rate from the model | met | `runs/model_study` |
 | Protocol models of the register bridge and the event buffer pointers | met | `make model`, `doc/protocol_checks.rst` |
-| Release checks | partly met | on commit b092804: four-state run passes in CI, gate-level smoke test passes with no difference from the RTL (`runs/gate_level`), line coverage 96.5% of `rtl/` (`tools/release_coverage.sh`), the full-length readout rate case passes on the logic of commit 1158913, 2,000 L1As at 100 kHz with none lost and 46.1% link load, in 116 minutes (`runs/readout_rates`); the timing rule is not met (no routed seed) |
+| Release checks | partly met | on commit b092804: four-state run passes in CI, gate-level smoke test passes with no difference from the RTL (`runs/gate_level`), line coverage 96.5% of `rtl/` (`tools/release_coverage.sh`), the full-length readout rate case passes on commit b7fbb02, 2,000 L1As at 100 kHz with none lost and 46.1% link load, in 55 minutes (`runs/readout_rates`); the timing rule is not met (no routed seed) |
 
 ## Build and test
 
@@ -42,18 +42,18 @@ make ci
 ```
 
 `.ci/run` installs the Debian packages the flow uses (`tools/install_deps.sh`)
-and calls it. From a clean clone of commit ecb2c51 with an empty HOME, with
-the rate case running beside it, it ended `ci: 137 passed, 0 failed` with
-one known failure in 21.2 minutes, over the 20 minutes aimed at. It runs a
-check that every tool is present, a parse of every specification document,
-a Verilator lint of the whole design and the model's unit tests. Then two
-chains run side by side: the testbenches (`tests/run_tests.sh`, 55 cases,
-20.5 minutes), and synthesis of the whole design with yosys, the carry chain
-clean-up, nextpnr packing, the constraint checks and the planted bugs (14.4
-minutes). The testbench chain is the longer because six top-level cases
-simulate 2 ms or more each: top.readout_wrap took 937 s and top.gem_full_wrap,
-top.resets, top.gem_faults, top.gem_traffic and top.monitors 761 to 822 s,
-eight cases at a time. It ends with one line `ci: N passed, N failed`.
+and calls it. From a clean clone of commit b7fbb02 with an empty HOME, with
+the rate case running beside it, it ended `ci: 138 passed, 0 failed` in 12.4
+minutes. It runs a check that every tool is present, a parse of every
+specification document, a Verilator lint of the whole design and the model's
+unit tests. Then two chains run side by side: the testbenches
+(`tests/run_tests.sh`, 55 cases, 10.9 minutes), and synthesis of the whole
+design with yosys, the carry chain clean-up, nextpnr packing, the constraint
+checks and the planted bugs (11.9 minutes). The longest testbenches are the
+six top-level cases that simulate 2 ms or more: top.readout_wrap took 430 s
+and top.monitors, top.gem_faults, top.resets, top.gem_traffic and
+top.gem_full_wrap 351 to 390 s, eight cases at a time. It ends with one
+line `ci: N passed, N failed`.
 
 Full-size and release runs are outside CI:
 
@@ -62,7 +62,7 @@ Full-size and release runs are outside CI:
 | `make full` | synthesis, then nextpnr on seeds 1 to 4 side by side, timing summary per seed and bitstreams under `build/pnr/` |
 | `make units` | synthesis with the hierarchy kept and each unit's cells against its line |
 | `make gate` | the gate-level smoke test on the netlist that goes to place and route |
-| `make rates` | readout at 100 kHz over 2,000 events in Verilator, about 40 minutes |
+| `make rates` | readout at 100 kHz over 2,000 events in Verilator, about an hour |
 | `make model` | the protocol models in rumur (Debian package `rumur`) |
 | `make release` | `make full` and the release checks (`tools/release_check.sh`) |
 | `make -C model study` | the model study of `runs/model_study` |
@@ -183,12 +183,7 @@ any other failure.
     the bitstream loads. No flow step checks that these DP16KD have no
     initial value, so a change of synthesis settings could break it
     unseen.
-14. **CI takes 21.2 minutes, over the 20 aimed at.** The six top-level
-    cases that run past the 2 ms GEM mask or fill the event buffer over its
-    pointer wrap (item 11) take 13 to 16 minutes each, and the top-level
-    build about three. They stay in CI, because each is the only top-level check
-    of its unit's faults and resets.
-15. **Release checks are partly met.** The timing rule is not (item 2).
+14. **Release checks are partly met.** The timing rule is not (item 2).
     On commit b092804 the line coverage is 96.5% of `rtl/` lines (3,564 of
     3,695, the short top-level cases, top.read_phase_earlier not counted
     because it failed on that commit) and the gate-level smoke test passes with no
@@ -197,18 +192,15 @@ any other failure.
     read phase and does not exercise the Ethernet unit. Its block RAM model
     (`tests/gate/DP16KD.v`) is checked in CI against plain memories through
     yosys's mapping (gate.dp16kd), not against vendor data. The full-length rate
-    case passes on the logic of commit 1158913 (2,000 L1As at 100 kHz, none
-    lost, 46.1% link load, `runs/readout_rates`), but took 116 minutes: the
-    testbench now simulates about 3.3 times slower than on commit 8d9e096
-    (top.traffic 2.9 against 9.4 us/s), and the cause was not found. It ran
-    with the PHY clocks at their default offsets, not at the +-100 ppm
-    limits.
-16. **A side reset may count one slot error per locked lane.** Found by
+    case passes on commit b7fbb02 (2,000 L1As at 100 kHz, none lost, 46.1%
+    link load, 55 minutes, `runs/readout_rates`). It ran with the PHY clocks
+    at their default offsets, not at the +-100 ppm limits.
+15. **A side reset may count one slot error per locked lane.** Found by
     reading the RTL and not simulated: `lane_locked` reaches clk120 two
     cycles after the side's sclk reset, so a slot read in that window can
     find its slot stale and count a slot error (0x140) on each locked lane
     of the side, in about one side reset of twelve. No word is used then.
-17. **The synchronizer check is structural.** flow.synchronizers proves
+16. **The synchronizer check is structural.** flow.synchronizers proves
     that every synchronizer takes a register of its source clock with no
     logic between, but accepts the held-data captures of
     `flow/crossing_captures.txt` by name and does not prove their
@@ -216,7 +208,7 @@ any other failure.
     code, and leaves out asynchronous resets and the clock-control inputs of
     DELAYF, ECLKSYNCB, CLKDIVF and the PLLs. It reads the RTL with
     `read_slang`, not the `read_verilog` of synthesis.
-18. **The sclk phase window rests on assumed figures.** nextpnr models no
+17. **The sclk phase window rests on assumed figures.** nextpnr models no
     delay on the primary clock network, the PLLs, ECLKSYNCB or CLKDIVF, so
     the window of "Clocks and resets" (section sclk phase) takes the routed
     detector delays from nextpnr and the clock-tree and jitter figures of

@@ -32,8 +32,8 @@ limited to 12 GB of memory and 20 minutes.
 `TEST_RTL` points the runner at another RTL folder (a mutated copy, for
 example) and `TEST_BUILD` at another build folder. `TOP_JOBS` sets how many
 top-level cases run at a time (8 by default), and each case has 1,800 s.
-On commit 8fa3a3e the short run took 21.8 minutes, most of it in the five
-top-level cases that simulate 2 ms or more (14 to 19 minutes each). The
+In the CI run of commit b7fbb02 the short run took 10.9 minutes, most of it
+in the six top-level cases that simulate 2 ms or more (351 to 430 s each). The
 testbenches are C++ and timed SystemVerilog under Verilator. The four-state
 run and the block RAM model check (gate.dp16kd) use Icarus Verilog.
 
@@ -142,7 +142,7 @@ of `prim_clk`, and every data change is checked against the 4.17 ns setup and
 | top.eth_reset | Ethernet reset (0x50A) in a 256-word block write and 0 to 210 ns after a write request (no reply, the words written a leading part of the block, a reply only for a write done), a request at the end of `rx125_rst` and a JTAG read at the end of `tx125_rst`, a reset in an L1A burst with every later L1A framed, requests during rst120 refused whole, primitive latency unchanged | DR8, resets of one domain | fail, known: the frame on the wire when 0x50A is written through JTAG is cut and ends with TX_ER, which "Interface" now allows and the case does not expect |
 | top.readout | L1As while readout is disabled, random L1As, 20 L1As in consecutive crossings (queue), 90 L1As three crossings apart (buffer limit, judged against the frames seen), latencies 12 and 490 and the range limits of 0x300, an Ethernet reset after exactly 100 events and one with events in the buffer, every frame's header and seven rows against the lane words driven, idle GEM slots and the primitives at the pins, 0x302 to 0x305 at the end | readout frame, R5 | pass |
 | top.readout_wrap | more than 512 events with the buffer held near 73 events while `phy_clk125` swings between -100 and +100 ppm | DR9 | pass |
-| top.rates | outside CI (`make rates`, about 40 minutes): 2,000 L1As at 100 kHz with random spacing, none lost, link load and largest occupancy printed | readout load | fail, as top.readout. No event lost, link load 46.1%, largest occupancy read 5 |
+| top.rates | outside CI (`make rates`, about an hour): 2,000 L1As at 100 kHz with random spacing, none lost, link load and largest occupancy printed | readout load | pass on commit b7fbb02 (`runs/readout_rates`): no event lost, link load 46.1%, largest occupancy read 5 |
 | top.gem_traffic | random GEM clusters and tracks with a cluster in both GEM layers, crossing by crossing against the model fed with the slots as the pins carry them; GEM delay from the orbit start test point and a wait of 1 to 5; the layers masked until the GEM clock is measured after power-on; a GEM crossing dropped and one sent twice (the crossings they mask, 0x204, the wait); a map entry changed in each cycle of the crossing while a four-layer track waits for its GEM layer, and map rewrites during traffic | DR7, GEM map timing | pass |
 | top.gem_faults | partition, pad and size pins stuck at 0 or 1 (crossings in error masked and counted in 0x204, status bit 1); pad bits 7 and 6 stuck at 0, whose empty slots reach the image as clusters until their positions fall silent (limit 40, a write of 5 kept at 16); clock limits equal to the reading and one above it; gem_clk stopped for 12 and 400 crossings (GEM registers refused, clock status, LED 2, lock losses, no stale entry used); the link back after each fault | DR7, known issue 13 | pass |
 | top.gem_full_wrap | the GEM crossing numbered 0 after 3563 with eight clusters and no empty slot, a straight track at key 64 with its clusters in both GEM windows and all six cathode layers: c020001f at the pins and 0x204 unchanged, at the wait of the bring-up with orbit wraps already seen, with crossings 0 and 1 both full (c020001f and c032001c) at a second wait, and as the first orbit wrap after a GEM reset at a third wait | DR7, GEM crossing numbers | pass |

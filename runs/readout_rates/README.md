@@ -23,9 +23,11 @@ ran at their default offsets (+80 and -60 ppm), not at the +-100 ppm limits.
 We started `tools/release_full_length_rates.sh` on a clone of commit
 b092804 at the same time as its `make full`, the line coverage and the
 gate-level test. After 110 minutes of CPU time (the run above took 41
-minutes of wall time) it had printed nothing, and we stopped it. The testbench writes its log only at the end, so how far it
-got is not known, and the cause of the longer run was not looked into. No
-rate figure stands for this commit.
+minutes of wall time) it had printed nothing, and we stopped it. Its
+standard output went to a file without line buffering, which holds the
+notes back, so how far it got is not known. Commit b092804 already has the
+unoptimized test file of commit 709b9cf, the cause of the slow runs found
+below; the run was not repeated. No rate figure stands for this commit.
 
 ## Commits 1158913 and 943f4a4 (same logic)
 
@@ -48,5 +50,24 @@ The longer run is not particular to this case. top.traffic simulates at
 side, each built by its own commit's `tests/top/run_top.sh`. Commit 8d9e096
 predates commit 709b9cf, which compiles the main test sequence without
 optimization, so that is the first candidate. We started a build of the
-current testbench with it optimized and stopped it before it finished, so
-the cause is not known.
+current testbench with it optimized and stopped it before it finished.
+
+## Commit b7fbb02 (same logic)
+
+The cause is the file compiled at -O0. Verilator had put the 32 lane
+serializers and the other small processes of the testbench into the file
+of the main sequence, so the processes with the most events ran
+unoptimized. Commit b7fbb02 splits them into files of their own, compiled
+at -O2 (`tests/top/run_top.sh`). top.traffic, built from the same sources,
+ran at 3.1 us/s with the old split, 5.8 to 6.7 us/s with the new one and
+6.8 us/s with every file at -O2 (a 15-minute compile). We did not look into
+the rest of the difference to the 9.4 us/s of commit 8d9e096.
+
+The rate case, run from the repository root under `stdbuf -oL`, for its
+first 20 minutes beside a CI run:
+
+```
+NOTE top.rates: rates: 2000 L1As over 19.84 ms, link load 46.1%, largest event buffer occupancy 5
+RESULT PASS top.rates checks=55002548 failures=0
+- Verilator: $finish at 20ms; walltime 3306.852 s; speed 6.020 us/s
+```
