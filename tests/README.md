@@ -139,12 +139,12 @@ of `prim_clk`, and every data change is checked against the 4.17 ns setup and
 | top.eth_access | ARP for the board's address, echoes of 1,000 bytes and of 37, 38 and 39 bytes (a partial last word in the frame memory), single and block reads and writes (a block in the bend and position tables, the longest block of 256 words), bus errors at an unmapped address, above bit 17 and at the end of the tables, malformed requests (version, operation, count and length), a duplicated write answered twice, two requests in flight, each reply checked for sequence, status, count, data and the request's source MAC, IP and port, a register written over Ethernet and read over JTAG and the other way | register protocol | pass |
 | top.eth_errors | a bad frame check (counted once in 0x50B), another MAC, IP or port, a runt, a 1,600-byte frame, IPv4 options, both kinds of fragment, a bad IPv4 header checksum, an IPv6 frame and ARP for another address all dropped, each followed by a request that must be answered, and a 1,518-byte frame answered | frame filtering | pass |
 | top.eth_clocks | register traffic and readout with `rgmii_rxc` and `phy_clk125` at +100 and -100 ppm in all four pairings, nothing lost | C1 | pass |
-| top.eth_reset | Ethernet reset (0x50A) in a 256-word block write and 0 to 210 ns after a write request (no reply, the words written a leading part of the block, a reply only for a write done), a request at the end of `rx125_rst` and a JTAG read at the end of `tx125_rst`, a reset in an L1A burst with every later L1A framed, requests during rst120 refused whole, primitive latency unchanged | DR8, resets of one domain | fail, known: the frame on the wire when 0x50A is written through JTAG is cut and ends with TX_ER, which "Interface" now allows and the case does not expect |
+| top.eth_reset | Ethernet reset (0x50A) in a 256-word block write and 0 to 210 ns after a write request (no reply, the words written a leading part of the block, a reply only for a write done), a request at the end of `rx125_rst` and a JTAG read at the end of `tx125_rst`, a reset in an L1A burst with every later L1A framed, requests during rst120 refused whole, primitive latency unchanged | DR8, resets of one domain | pass |
 | top.readout | L1As while readout is disabled, random L1As, 20 L1As in consecutive crossings (queue), 90 L1As three crossings apart (buffer limit, judged against the frames seen), latencies 12 and 490 and the range limits of 0x300, an Ethernet reset after exactly 100 events and one with events in the buffer, every frame's header and seven rows against the lane words driven, idle GEM slots and the primitives at the pins, 0x302 to 0x305 at the end | readout frame, R5 | pass |
 | top.readout_wrap | more than 512 events with the buffer held near 73 events while `phy_clk125` swings between -100 and +100 ppm | DR9 | pass |
 | top.rates | outside CI (`make rates`, about an hour): 2,000 L1As at 100 kHz with random spacing, none lost, link load and largest occupancy printed | readout load | pass on commit b7fbb02 (`runs/readout_rates`): no event lost, link load 46.1%, largest occupancy read 5 |
 | top.gem_traffic | random GEM clusters and tracks with a cluster in both GEM layers, crossing by crossing against the model fed with the slots as the pins carry them; GEM delay from the orbit start test point and a wait of 1 to 5; the layers masked until the GEM clock is measured after power-on; a GEM crossing dropped and one sent twice (the crossings they mask, 0x204, the wait); a map entry changed in each cycle of the crossing while a four-layer track waits for its GEM layer, and map rewrites during traffic | DR7, GEM map timing | pass |
-| top.gem_faults | partition, pad and size pins stuck at 0 or 1 (crossings in error masked and counted in 0x204, status bit 1); pad bits 7 and 6 stuck at 0, whose empty slots reach the image as clusters until their positions fall silent (limit 40, a write of 5 kept at 16); clock limits equal to the reading and one above it; gem_clk stopped for 12 and 400 crossings (GEM registers refused, clock status, LED 2, lock losses, no stale entry used); the link back after each fault | DR7, known issue 13 | pass |
+| top.gem_faults | partition, pad and size pins stuck at 0 or 1 (crossings in error masked and counted in 0x204, status bit 1); pad bits 7 and 6 stuck at 0, whose empty slots reach the image as clusters until their positions fall silent (limit 40, a write of 5 kept at 16); clock limits equal to the reading and one above it; gem_clk stopped for 12 and 400 crossings (GEM registers refused, clock status, LED 2, lock losses, no stale entry used); the link back after each fault | DR7, "Design" (Masked crossings) | pass |
 | top.gem_full_wrap | the GEM crossing numbered 0 after 3563 with eight clusters and no empty slot, a straight track at key 64 with its clusters in both GEM windows and all six cathode layers: c020001f at the pins and 0x204 unchanged, at the wait of the bring-up with orbit wraps already seen, with crossings 0 and 1 both full (c020001f and c032001c) at a second wait, and as the first orbit wrap after a GEM reset at a third wait | DR7, GEM crossing numbers | pass |
 | top.monitors | clock status and LEDs against the PLLs and lanes; lock losses after power-on, a gem_clk stop and a machine clock loss; test points against the crossing phase, the BC0 sent and `lanes_valid`; orbit length errors for a full orbit, an early and a late BC0 and BC0 stopped for three orbits; lane link losses after a lost lane and two bad words; the meters against the edges in their gates with the PHY clocks 80 ppm fast and 60 ppm slow, and 0 for rx125 with `rgmii_rxc` stopped | monitors | pass |
 | top.resets | loss of the machine clock, a side reset (right), a lane reset (lane 5) and a GEM reset in mid-traffic, each followed by a read and a write in the first clk120 cycle after it ends; latency of the earliest and latest lane unchanged after each; the GEM layers against the model through the side and lane resets and back after the GEM reset | resets of one domain | pass |
